@@ -241,6 +241,8 @@ proc via_cuts {via} {
 set worst    [dict create]
 set segments [dict create]
 set unmatched [dict create]
+set pad_segments [dict create]
+set near_vias [dict create]
 
 proc judge_use {layer use density net place} {
   dict incr ::segments $layer
@@ -261,6 +263,7 @@ foreach net $supply_nets {
   set scale [dict get $scales $name]
   set wires [dict create]
   set vias  [dict create]
+  set pads  [dict create]
 
   # Special wires, vias with their cut counts, and instance supply pins
   foreach swire [$net getSWires] {
@@ -274,6 +277,8 @@ foreach net $supply_nets {
         lassign [via_cuts $via] cut_layer cuts
         set pair "[[$via getBottomLayer] getName]/[[$via getTopLayer] getName]"
         file_box vias $pair [concat $box $cut_layer $cuts $pair]
+        file_box pads [[$via getBottomLayer] getName] $box
+        file_box pads [[$via getTopLayer] getName] $box
       } else {
         file_box wires [[$sbox getTechLayer] getName] $box
       }
@@ -367,6 +372,23 @@ foreach net $supply_nets {
       if {$width eq {}} {
         set width $part_width
       }
+
+      # In a via stack the analysis runs the current through the landing
+      # metal of each layer, which is only a via's enclosure. Such a segment
+      # is judged at the narrowest via footprint that holds it.
+      if {$width eq {}} {
+        foreach box [concat [candidates $pads $layer0 $x0 $y0] [candidates $pads $layer0 $x1 $y1]] {
+          if {![inside $box $x0 $y0] || ![inside $box $x1 $y1]} continue
+          lassign $box bx0 by0 bx1 by1
+          set across [expr {$horizontal ? $by1 - $by0 : $bx1 - $bx0}]
+          if {$width eq {} || $across < $width} {
+            set width $across
+          }
+        }
+        if {$width ne {}} {
+          dict incr pad_segments $layer0
+        }
+      }
       if {$width eq {} || $width <= 0} {
         dict lappend unmatched $layer0 "$name [place_text $x0 $y0] to [place_text $x1 $y1]"
         continue
@@ -397,6 +419,37 @@ foreach net $supply_nets {
         }
       }
       if {$found ne {}} break
+    }
+
+    # Where the analysis puts a via's nodes on each layer's own grid, neither
+    # node need lie on the via: the nearest via within the span of the two
+    # nodes, with a grid pitch of slack, is taken.
+    if {$found eq {}} {
+      set slack [expr {10 * $units}]
+      set x_low [expr {min($x0, $x1) - $slack}]
+      set x_high [expr {max($x0, $x1) + $slack}]
+      set y_low [expr {min($y0, $y1) - $slack}]
+      set y_high [expr {max($y0, $y1) + $slack}]
+      set middle_x [expr {($x0 + $x1) / 2}]
+      set middle_y [expr {($y0 + $y1) / 2}]
+      set seen {}
+      foreach bin_x [list $x_low $middle_x $x_high] {
+        foreach bin_y [list $y_low $middle_y $y_high] {
+          foreach via [concat [candidates $vias "$layer0/$layer1" $bin_x $bin_y] [candidates $vias "$layer1/$layer0" $bin_x $bin_y]] {
+            if {$via in $seen} continue
+            lappend seen $via
+            lassign $via bx0 by0 bx1 by1
+            if {$bx1 < $x_low || $bx0 > $x_high || $by1 < $y_low || $by0 > $y_high} continue
+            set distance [expr {abs(($bx0 + $bx1) / 2 - $middle_x) + abs(($by0 + $by1) / 2 - $middle_y)}]
+            if {$found eq {} || $distance < [lindex $found 0]} {
+              set found [list $distance $via]
+            }
+          }
+        }
+      }
+      if {$found ne {}} {
+        dict incr near_vias "$layer0/$layer1"
+      }
     }
     if {$found eq {}} {
       dict lappend unmatched "$layer0/$layer1" "$name [place_text $x0 $y0] to [place_text $x1 $y1]"
@@ -452,6 +505,9 @@ foreach net $supply_nets {
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
+dict for {pair count} $near_vias {
+  note "near       $count segments between $pair have neither node on a via and take the nearest one"
+}
 if {!$same_db} {
   verdict FAIL inputs "the sign-off run read $run_db ($run_hash), not $db_file ($db_hash)"
 } else {
@@ -484,6 +540,9 @@ foreach layer $layers {
   } else {
     set unit  "mA/um"
     set count "[dict get $segments $layer] segments"
+  }
+  if {[dict exists $pad_segments $base] && [llength $layer] == 1} {
+    append count ", [dict get $pad_segments $base] of them on via landings"
   }
   set text [format "%.3f %s of %.3f (%.0f%%), %s at %s; %s" \
     $density $unit [bar $base] [expr {100.0 * $use}] $net $place $count]

@@ -10,15 +10,16 @@ file mkdir $fault_dir
 
 switch $fault {
   narrow_rail {
-    # every VSS followpin cut to half its width about its centre line
+    # every VSS followpin cut to an eighth of its width about its centre
+    # line, since the partition's rails run at a quarter of the bar
     read_db $::env(SOURCE_DB)
     set count 0
     foreach swire [[[ord::get_db_block] findNet VSS] getSWires] {
       foreach sbox [$swire getWires] {
         if {[$sbox isVia] || [$sbox getWireShapeType] ne "FOLLOWPIN"} continue
-        set quarter [expr {([$sbox yMax] - [$sbox yMin]) / 4}]
-        odb::dbSBox_create $swire [$sbox getTechLayer] [$sbox xMin] [expr {[$sbox yMin] + $quarter}] \
-          [$sbox xMax] [expr {[$sbox yMax] - $quarter}] FOLLOWPIN
+        set margin [expr {7 * ([$sbox yMax] - [$sbox yMin]) / 16}]
+        odb::dbSBox_create $swire [$sbox getTechLayer] [$sbox xMin] [expr {[$sbox yMin] + $margin}] \
+          [$sbox xMax] [expr {[$sbox yMax] - $margin}] FOLLOWPIN
         odb::dbSBox_destroy $sbox
         incr count
       }
@@ -27,7 +28,7 @@ switch $fault {
       utl::error FLW 210 "no VSS followpin to narrow"
     }
     write_db $fault_dir/em_narrow_rail.odb
-    utl::info FLW 211 "break: $count VSS followpins at half width in $fault_dir/em_narrow_rail.odb"
+    utl::info FLW 211 "break: $count VSS followpins at an eighth of their width in $fault_dir/em_narrow_rail.odb"
   }
   no_vss {
     # the run folder without the VSS segment currents

@@ -26,7 +26,7 @@ check-em: | $(LOG_DIR)
 	EM_DB=$(EM_DB) EM_RUN=$(EM_RUN) EM_REPORT=$(BUILD_DIR)/reports/em.txt \
 	  $(OPENROAD) -log $(LOG_DIR)/check_em.log flow/checks/em.tcl
 
-# Every VSS rail at half width must fail on Metal1, a run folder without the
+# Every VSS rail at an eighth of its width must fail on Metal1, a run folder without the
 # VSS currents must fail as an input, and a segment where no shape lies must
 # fail as one that cannot be judged.
 check-em-faults: | $(LOG_DIR) $(LAYOUT_FAULT_DIR)
