@@ -43,6 +43,7 @@ endif
 config_value = $(shell printf 'source %s\nputs [join %s]\n' $(CONFIG) '$(1)' | tclsh)
 
 RTL_FILES := $(call config_value,$$rtl_files)
+ECO_ROUNDS := $(call config_value,[expr {[info exists eco_rounds] ? $$eco_rounds : 1}])
 FLOW_SDC  := $(call config_value,[dict get $$sdc_files $$flow_mode])
 MODES     := $(call config_value,[dict keys $$sdc_files])
 BLOCKS    := $(call config_value,$$blocks)
@@ -112,7 +113,9 @@ $(eval $(call stamp_rule,grt, \
 $(eval $(call stamp_rule,route, \
   $(COMMON) $(CONFIG)@Routing flow/scripts/route.tcl flow/checks/supply.tcl, $(BUILD_DIR)/6_2_grt.odb))
 $(eval $(call stamp_rule,eco, \
-  $(COMMON) $(CONFIG)@Clock_tree $(CONFIG)@Routing $(CONFIG)@ECO flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/parasitics.tcl flow/scripts/clock.tcl \
+  $(COMMON) $(CONFIG)@Floorplan $(CONFIG)@Clock_tree $(CONFIG)@Routing $(CONFIG)@ECO flow/scripts/extract.tcl \
+  flow/scripts/clock_eco.tcl \
+  flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/parasitics.tcl flow/scripts/clock.tcl \
   $(FLOW_SDC) flow/checks/sdc.tcl flow/checks/supply.tcl, $(BUILD_DIR)/6_3_route.odb))
 $(eval $(call stamp_rule,final, \
   $(COMMON) $(CONFIG)@Routing flow/scripts/finish.tcl flow/scripts/parasitics.tcl flow/scripts/clock.tcl flow/scripts/stream.py \
@@ -147,11 +150,26 @@ $(BUILD_DIR)/6_2_grt.odb: $(STAMP_DIR)/grt
 $(BUILD_DIR)/6_3_route.odb: $(STAMP_DIR)/route
 	$(TIMED) $(ROUTER) -log $(LOG_DIR)/6_3_route.log flow/scripts/route.tcl
 
-# The ECO repairs the last timing and slew misses on the routed database and
-# routes only the nets that it touched.
+# The ECO repairs the last clock, timing and slew misses on the routed
+# database and routes only the nets that it touched. Clock branches move
+# first, and the timing repair works on their extracted wires, in as many
+# rounds as the level sets, each on the wires of the round before.
 $(BUILD_DIR)/6_4_eco.odb: $(STAMP_DIR)/eco
-	$(TIMED) $(OPENROAD) -log $(LOG_DIR)/6_4_extract.log flow/scripts/extract.tcl
-	$(TIMED) $(ROUTER) -log $(LOG_DIR)/6_4_eco.log flow/scripts/eco.tcl
+	EXTRACT_SOURCE=6_3_route EXTRACT_DIR=route_spef \
+	  $(TIMED) $(OPENROAD) -log $(LOG_DIR)/6_4_extract_route.log flow/scripts/extract.tcl
+	$(TIMED) $(ROUTER) -log $(LOG_DIR)/6_4_clock.log flow/scripts/clock_eco.tcl
+	@set -e; source=6_4_clock; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  stem=6_4_eco_$$round; spef=eco_$$round; \
+	  if [ $$round -eq $(ECO_ROUNDS) ]; then stem=6_4_eco; fi; \
+	  if [ $$round -eq 1 ]; then spef=eco; fi; \
+	  echo "ECO round $$round: $$source to $$stem"; \
+	  EXTRACT_SOURCE=$$source EXTRACT_DIR=$$spef \
+	    $(TIMED) $(OPENROAD) -log $(LOG_DIR)/$${stem}_extract.log flow/scripts/extract.tcl; \
+	  ECO_SOURCE=$$source ECO_SPEF=$$spef ECO_STEM=$$stem \
+	    $(TIMED) $(ROUTER) -log $(LOG_DIR)/$$stem.log flow/scripts/eco.tcl; \
+	  source=$$stem; \
+	done
 
 # The final database, its GDS and its netlist come from one stage.
 $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final

@@ -382,6 +382,28 @@ clock tree path arcs of the partition's slow Liberty view. The ``clk_link``
 tree is local to the pin field and the FIFO read side, and its first level
 carries the trunk rule.
 
+The tree builder's one tree over the 3.67 mm strip leaves a few leaves up to
+1 mm from their driver and some gated branches late. In run T6 the top's
+own registers reached 3.161 ns at slow while the partitions' registers
+arrive from 2.22 to 2.87 ns, so the skew across the hierarchy was 0.937 ns.
+The top's ECO therefore starts with clock moves on the routed database,
+judged on its extracted wires:
+
+- A leaf buffer, clock gate or register whose branch ends after 2.92 ns
+  moves to the net of another clock buffer of its own gated group within
+  250 um, chosen to end as close below 2.92 ns as the nets allow with none
+  of its sinks before 2.35 ns. Where the only nets in reach are too early, a
+  chain of delay buffers at the pin (0.15 ns each) makes up the difference.
+- A clock pin over 0.17 ns of slew at slow, which is about the sign-off limit
+  of 0.15 ns at typical, moves the same way to a nearer net, or the pins of
+  one net share a repeater halfway along its wire.
+- A clock buffer over the fanout limit of 8 gets a twin on its input, which
+  takes the far half of its loads.
+
+The window of 2.35 to 2.92 ns holds the die's skew near 0.7 ns and leaves
+0.1 ns for the repair rounds that follow. For ``clk_link``, which is the
+top's alone, the window is 1.45 to 2.15 ns.
+
 
 10. Test
 ========

@@ -193,7 +193,36 @@ set antenna_rounds       3
 # ECO
 # ----------------------------------------------------------------------------
 # The ECO on the routed database times against extracted wires, so it works
-# to small margins.
-set eco_setup_margin     0.02
-set eco_hold_margin      0.02
+# to small margins. Hold keeps 0.08 ns, because the ECO's own legalizing and
+# wires took 0.023 ns at slow (run T6) and, on an input buffer upsized for
+# slew, 0.064 ns at fast in the first trial of the clock moves.
+set eco_setup_margin     0.05
+set eco_hold_margin      0.08
 set slew_buffer          sg13g2_buf_4
+
+# Setup keeps 0.05 ns, and hold buffers may not take it below that: with
+# 0.0 there, 755 hold buffers left -0.063 ns at slow once routed. The top
+# takes one round. A second one put slew buffers on the merge's critical
+# paths and gave back 0.084 ns of setup.
+set eco_rounds           1
+
+# The partitions' registers take clk_core from 2.22 to 2.87 ns at slow
+# across the hierarchy (run T6). The top's own sinks are held between 2.35
+# and 2.92 ns on the routed wires, which leaves 0.1 ns against the
+# specification's 0.8 ns of skew for the ECO's later changes (0.04 ns in the
+# first trial). clk_link is the top's alone and keeps its sinks between 1.45
+# and 2.15 ns, 0.77 ns apart once the early derate is taken. A branch that
+# ends later moves to an earlier net.
+set eco_clock_window     {clk_core {2.35 2.92} clk_link {1.45 2.15}}
+
+# Sign-off holds clock pins to 0.15 ns of slew at typical, which is 0.18 to
+# 0.20 ns at slow here. A branch moves only to a driver within reach (um).
+set eco_clock_slew       0.17
+set eco_clock_reach      250
+
+# An SRAM output keeps 0.05 pF of load, against 0.064 pF in its slow view.
+set eco_macro_output_cap 0.05
+
+# Clock nets that the ECO routes again keep off Metal1, where the router
+# gave a trunk net a segment of the minimum width (run T6).
+set eco_clock_layers     {Metal2 Metal5}

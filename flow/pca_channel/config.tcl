@@ -156,3 +156,8 @@ set antenna_rounds       3
 set eco_setup_margin     0.02
 set eco_hold_margin      0.02
 set slew_buffer          sg13g2_buf_4
+
+# A second round takes up what the first one's hold cells and routing left:
+# a clean rebuild left one SRAM input at 0.629 ns of slew against its
+# 0.595 ns, behind a hold delay cell that came after the slew repair.
+set eco_rounds           2

@@ -4,18 +4,22 @@
 source flow/scripts/common.tcl
 source flow/scripts/parasitics.tcl
 source flow/scripts/clock.tcl
+source flow/scripts/eco_route.tcl
 source flow/checks/sdc.tcl
 source flow/checks/supply.tcl
 set_thread_count $::env(ROUTE_THREADS)
 
-read_db $build_dir/6_3_route.odb
+# A round reads the database and parasitics that the Makefile names and
+# writes its own database, reports and parasitics under its stem.
+set stem $::env(ECO_STEM)
+read_db $build_dir/$::env(ECO_SOURCE).odb
 read_libraries {slow fast}
 set_dont_use $dont_use_cells
 set_parasitic_estimates
 
 set ::clock_tree_built 1
 read_sdc_checked [sdc_file $flow_mode]
-read_corner_spefs {slow fast} $build_dir/eco
+read_corner_spefs {slow fast} $build_dir/$::env(ECO_SPEF)
 
 proc eco_summary {label} {
   set figures {}
@@ -37,15 +41,10 @@ set before [eco_summary "routed"]
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Cells that exist now and keep their master are held while the new and
-# resized ones are legalized, so that the rest of the routing stands.
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+set masters [instance_masters]
 
 remove_fillers
-global_route -start_incremental
+start_eco_routing
 set_max_transition $max_data_slew [current_design]
 # repair_design judges new nets by placement estimates, which miss the
 # detours of routed wires: here it put buf_1 fan-out drivers on 0.13 pF of
@@ -54,7 +53,7 @@ set_max_transition $max_data_slew [current_design]
 # strongest cell of its kind, up to drive 8. The clock network is left
 # alone: a balance buffer resized on the partition's trunk had the router
 # route the trunk again and leave it open.
-set slew_report $report_dir/6_4_eco_slew.txt
+set slew_report $report_dir/${stem}_slew.txt
 report_check_types -max_slew -violators > $slew_report
 set channel [open $slew_report]
 set resized 0
@@ -103,85 +102,37 @@ foreach pin_name $unsized {
 }
 utl::info FLW 117 "[llength $unsized] buffers after hold delay cells"
 
+# An SRAM output over its share of the pin's capacitance limit gets a
+# buffer at the pin, which then drives the routed wire.
+set macro_buffers 0
+if {[info exists eco_macro_output_cap]} {
+  set scene [sta::find_scene slow]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $macros} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+      set capacitance [[get_nets [$net getName]] capacitance $scene max]
+      if {$capacitance <= $eco_macro_output_cap * 1e-12} continue
+      set box [$iterm getBBox]
+      insert_buffer -buffer_cell $slew_buffer -net [$net getName] \
+        -location [list [expr {[$box xCenter] / double($units)}] [expr {[$box yCenter] / double($units)}]] \
+        -buffer_name macro_buffer -net_name macro_buffer_net
+      incr macro_buffers
+      utl::info FLW 118 [format "%s/%s drives %.1f fF" [$inst getName] [[$iterm getMTerm] getName] [expr {$capacitance * 1e15}]]
+    }
+  }
+}
+utl::info FLW 119 "$macro_buffers SRAM outputs buffered"
+
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0 \
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
   -max_buffer_percent $hold_buffer_percent
 
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
-    lappend changed $inst
-  }
-}
+set changed [legalize_changed $masters]
 utl::info FLW 111 "[llength $changed] new or resized cells"
-
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
-
-# ----------------------------------------------------------------------------
-# Route the touched nets
-# ----------------------------------------------------------------------------
-set touched {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $touched} {
-      lappend touched [$net getName]
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-  }
-}
-
-# The trunk nets are routed again whole. Left in place, the router ripped up
-# a stretch of the partition's trunk near other repairs and left it open.
-set trunks [rule_nets [lindex $clock_ports 0]]
-foreach port [lrange $clock_ports 1 end] {
-  lappend trunks {*}[trunk_nets $port]
-}
-foreach name $trunks {
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  if {$name ni $touched} {
-    lappend touched $name
-  }
-}
-utl::info FLW 112 "[llength $touched] nets routed again, [llength $trunks] of them trunk nets"
-global_route -end_incremental -congestion_report_file $report_dir/6_4_eco_congestion.rpt
-
-lassign $route_layers bottom_layer top_layer
-set_routing_layers -signal $bottom_layer-$top_layer
-set route_args [list -output_drc $report_dir/6_4_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-
-for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
-  utl::info FLW 113 "antenna round $round"
-  repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin
-  detailed_placement
-  check_placement -verbose
-  global_connect
-  detailed_route {*}$route_args
-}
-
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-check_antennas -report_file $report_dir/6_4_eco_antennas.txt
+set touched [route_touched $changed {} $report_dir/$stem]
+check_antennas -report_file $report_dir/${stem}_antennas.txt
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -194,15 +145,16 @@ if {![grt::have_detailed_routes]} {
 }
 
 check_supply {VDD VSS}
-write_stage_db $build_dir/6_4_eco.odb
+write_stage_db $build_dir/$stem.odb
 
-write_corner_spefs {slow fast} $build_dir/eco_after
-read_corner_spefs {slow fast} $build_dir/eco_after
+set after_dir $build_dir/[string map {6_4_ {}} $stem]_after
+write_corner_spefs {slow fast} $after_dir
+read_corner_spefs {slow fast} $after_dir
 set after [eco_summary "after the ECO"]
-set channel [open $report_dir/6_4_eco.txt w]
+set channel [open $report_dir/$stem.txt w]
 puts $channel $before
 puts $channel $after
 puts $channel "[llength $changed] new or resized cells, [llength $touched] nets routed again"
 puts $channel "router markers $markers, antenna violations $antennas"
 close $channel
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/6_4_eco.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/$stem.txt

@@ -1,0 +1,497 @@
+# ----------------------------------------------------------------------------
+# clock_eco.tcl : clock branch moves on the routed database
+# ----------------------------------------------------------------------------
+source flow/scripts/common.tcl
+source flow/scripts/parasitics.tcl
+source flow/scripts/clock.tcl
+source flow/scripts/eco_route.tcl
+source flow/checks/sdc.tcl
+source flow/checks/supply.tcl
+set_thread_count $::env(ROUTE_THREADS)
+
+read_db $build_dir/6_3_route.odb
+read_libraries slow
+set_dont_use $dont_use_cells
+set_parasitic_estimates
+
+set ::clock_tree_built 1
+read_sdc_checked [sdc_file $flow_mode]
+read_corner_spefs slow $build_dir/route_spef
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set fanout_limit 8
+set repeater_cell [lindex $cts_buffers 1]
+set report {}
+
+# ----------------------------------------------------------------------------
+# Tree model
+# ----------------------------------------------------------------------------
+# Every net of each clock tree with its group (the clock gate above it, or
+# the free-running clock), its driver's arrival and place, and whether it
+# may take new loads. Only a clock buffer's net takes them, and never a
+# trunk net or a net into a hardened block. Every decision below uses these
+# routed figures, because an edit takes the moved net's parasitics away.
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc is_sink {inst} {
+  if {[is_clock_gate $inst] || [[$inst getMaster] getName] in $::blocks} {
+    return 0
+  }
+  return [expr {([$inst isBlock] && [[$inst getMaster] getName] ni $::blocks)
+                || [[$inst getMaster] isSequential]}]
+}
+
+proc is_branch {inst} {
+  return [expr {[is_clock_buffer $inst] || [is_clock_gate $inst]}]
+}
+
+proc location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::units}] \
+               [expr {([$box yMin] + [$box yMax]) / 2.0 / $::units}]]
+}
+
+proc read_tree {port} {
+  set block [ord::get_db_block]
+  set rule [concat [rule_nets $port] [trunk_nets $port]]
+  set root [[$block findBTerm $port] getNet]
+  set pending [list [list $root $port 0]]
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] net group depth
+    set pending [lrange $pending 1 end]
+    set driver [$net getFirstOutput]
+    set open [expr {$driver ne "NULL" && [is_clock_buffer [$driver getInst]] && [$net getName] ni $rule}]
+    set arrival 0.0
+    set place {0 0}
+    if {$driver ne "NULL"} {
+      set arrival [pin_arrival [pin_name $driver]]
+      set place [location [$driver getInst]]
+    }
+    foreach iterm [loads $net] {
+      set inst [$iterm getInst]
+      set pin [get_pins [pin_name $iterm]]
+      dict set ::pins [pin_name $iterm] [dict create depth $depth \
+        arrival [get_property $pin arrival_max_rise] slew [get_property $pin slew_max_rise]]
+      if {[$inst isBlock] && [[$inst getMaster] getName] in $::blocks} {
+        set open 0
+      } elseif {[is_clock_buffer $inst]} {
+        lappend pending [list [output_net $inst] $group [expr {$depth + 1}]]
+      } elseif {[is_clock_gate $inst]} {
+        lappend pending [list [output_net $inst] [$inst getName] [expr {$depth + 1}]]
+      }
+    }
+    dict set ::nets [$net getName] [dict create port $port group $group open $open \
+      rule [expr {[$net getName] in $rule}] arrival $arrival place $place loads [llength [loads $net]]]
+  }
+}
+
+# Latest and earliest sink arrival below a load pin.
+proc below {iterm} {
+  set name [pin_name $iterm]
+  if {[dict exists $::pins $name late]} {
+    return [list [dict get $::pins $name late] [dict get $::pins $name early]]
+  }
+  set inst [$iterm getInst]
+  set late -1e9
+  set early 1e9
+  if {[is_branch $inst]} {
+    foreach load [loads [output_net $inst]] {
+      lassign [below $load] load_late load_early
+      set late [expr {max($late, $load_late)}]
+      set early [expr {min($early, $load_early)}]
+    }
+  } elseif {[is_sink $inst]} {
+    set late [dict get $::pins $name arrival]
+    set early $late
+  }
+  dict set ::pins $name late $late
+  dict set ::pins $name early $early
+  return [list $late $early]
+}
+
+# Nets below a buffer's or a gate's input, which must not feed it.
+proc nets_below {inst} {
+  set found {}
+  if {![is_branch $inst]} {
+    return $found
+  }
+  set net [output_net $inst]
+  lappend found [$net getName]
+  foreach load [loads $net] {
+    lappend found {*}[nets_below [$load getInst]]
+  }
+  return $found
+}
+
+proc is_leaf {inst} {
+  return [expr {[is_clock_buffer $inst] && [llength [nets_below $inst]] == 1}]
+}
+
+# A new clock buffer at x, y (um) between a net and some of its loads.
+set added 0
+proc add_buffer {master prefix iterms x y} {
+  set block [ord::get_db_block]
+  set net [[lindex $iterms 0] getNet]
+  set index [incr ::added]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$index]
+  $inst setLocation [expr {round($x * $::units)}] [expr {round($y * $::units)}]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${prefix}_net_$index]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $output
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  lappend ::touched_nets [$net getName] [$output getName]
+  return $inst
+}
+
+# A branch whose buffer or gate above it has moved already moved with it.
+proc moved_above {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[$inst getName] in $::moved} {
+      return 1
+    }
+    if {![is_branch $inst]} {
+      return 0
+    }
+    set input [expr {[is_clock_gate $inst] ? "CLK" : "A"}]
+    set net [[$inst findITerm $input] getNet]
+  }
+  return 0
+}
+
+set nets [dict create]
+set pins [dict create]
+foreach port $clock_ports {
+  read_tree $port
+}
+
+# Each port's window for its own sinks' arrivals: the setting, or else
+# their span now, which a move must not widen.
+set windows [dict create]
+foreach port $clock_ports {
+  set late {-1e9 {}}
+  set early {1e9 {}}
+  dict for {name net} $nets {
+    if {[dict get $net port] ne $port} continue
+    foreach iterm [loads [$block findNet $name]] {
+      if {![is_sink [$iterm getInst]]} continue
+      set arrival [dict get $pins [pin_name $iterm] arrival]
+      if {$arrival > [lindex $late 0]} {
+        set late [list $arrival [pin_name $iterm]]
+      }
+      if {$arrival < [lindex $early 0]} {
+        set early [list $arrival [pin_name $iterm]]
+      }
+    }
+  }
+  utl::info FLW 130 [format "%s: own sinks arrive from %.3f ns (%s) to %.3f ns (%s)" \
+    $port {*}$early {*}$late]
+  set window [list [lindex $early 0] [lindex $late 0]]
+  if {[info exists eco_clock_window] && [dict exists $eco_clock_window $port]} {
+    set window [dict get $eco_clock_window $port]
+  }
+  dict set windows $port $window
+}
+
+# ----------------------------------------------------------------------------
+# Moves
+# ----------------------------------------------------------------------------
+# A pin moves to another net of its own group whose driver is within reach.
+# Its branch keeps its own delay below the pin, so its new latest arrival is
+# the new driver's arrival plus that delay. The move must keep the branch in
+# its port's window, end between the lowest and the wanted arrival, and leave
+# the net within the fanout limit. The choice that ends closest to the wanted
+# arrival wins, with 0.05 ns counted against each 100 um of distance.
+proc move_pin {iterm lowest wanted reason} {
+  set block [ord::get_db_block]
+  set inst [$iterm getInst]
+  set net [$iterm getNet]
+  set here [dict get $::nets [$net getName]]
+  set port [dict get $here port]
+  lassign [dict get $::windows $port] window_early window_late
+  set arrival [dict get $::pins [pin_name $iterm] arrival]
+  lassign [below $iterm] late early
+  lassign [location $inst] x y
+  set own [nets_below $inst]
+
+  set best {}
+  set padded {}
+  dict for {name entry} $::nets {
+    if {![dict get $entry open] || $name eq [$net getName] || $name in $own} continue
+    if {[dict get $entry port] ne $port || [dict get $entry group] ne [dict get $here group]} continue
+    if {[dict get $entry loads] >= $::fanout_limit} continue
+    lassign [dict get $entry place] nx ny
+    set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+    if {$distance > $::eco_clock_reach} continue
+    set shift [expr {[dict get $entry arrival] - $arrival}]
+    if {$late + $shift > $wanted} continue
+    if {$late + $shift < $lowest || $early + $shift < $window_early} {
+      # Too early: a chain of delay buffers at the pin brings the branch
+      # up to the middle of what is allowed, if it still fits below.
+      set middle [expr {(max($lowest, $window_early + $late - $early) + $wanted) / 2.0}]
+      set count [expr {int(ceil(($middle - $late - $shift) / $::delay_step))}]
+      set padded_shift [expr {$shift + $count * $::delay_step}]
+      if {$count > 12 || $late + $padded_shift > $wanted} continue
+      set cost [expr {$count + 0.002 * $distance}]
+      if {$padded eq {} || $cost < [lindex $padded 0]} {
+        set padded [list $cost $name $padded_shift $distance $count]
+      }
+      continue
+    }
+    set cost [expr {($wanted - $late - $shift) + 0.0005 * $distance}]
+    if {$best eq {} || $cost < [lindex $best 0]} {
+      set best [list $cost $name $shift $distance 0]
+    }
+  }
+  if {$best eq {}} {
+    set best $padded
+  }
+  if {$best eq {}} {
+    return 0
+  }
+
+  lassign $best cost name shift distance count
+  set from [$net getName]
+  $iterm disconnect
+  $iterm connect [$block findNet $name]
+  dict set ::nets $from loads [expr {[dict get $::nets $from loads] - 1}]
+  dict set ::nets $name loads [expr {[dict get $::nets $name loads] + 1}]
+  foreach below_net $own {
+    dict set ::nets $below_net arrival [expr {[dict get $::nets $below_net arrival] + $shift}]
+  }
+  lappend ::touched_nets $from $name
+  for {set i 0} {$i < $count} {incr i} {
+    add_buffer $::cts_delay_buffer clock_eco_delay [list $iterm] $x $y
+  }
+  lappend ::moved [$inst getName]
+  set line [format "%-8s %s from %s to %s (%.0f um) with %d delay buffers: latest %.3f to %.3f ns" \
+    $reason [pin_name $iterm] $from $name $distance $count $late [expr {$late + $shift}]]
+  lappend ::report $line
+  utl::info FLW 131 $line
+  return 1
+}
+
+# Delay of one delay buffer in a chain, from the chains that the tree's
+# balance put in.
+set steps {}
+foreach inst [$block getInsts] {
+  if {![string match clock_delay* [$inst getName]]} continue
+  set input [get_property [get_pins [$inst getName]/A] arrival_max_rise]
+  set output [get_property [get_pins [$inst getName]/X] arrival_max_rise]
+  lappend steps [expr {$output - $input}]
+}
+set delay_step 0.13
+if {[llength $steps]} {
+  set delay_step [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
+}
+utl::info FLW 137 [format "delay buffer step %.3f ns over %d buffers" $delay_step [llength $steps]]
+
+start_eco_routing
+set masters [instance_masters]
+set touched_nets {}
+set moved {}
+
+# Leaf buffers, clock gates and sinks whose branch ends after the window
+# move to an earlier net, the ones nearest the root first. A sink moves on
+# its own only where its leaf found no earlier net.
+if {[info exists eco_clock_window]} {
+  dict for {port window} $eco_clock_window {
+    lassign $window window_early window_late
+    set candidates {}
+    dict for {name net} $nets {
+      if {[dict get $net port] ne $port} continue
+      foreach iterm [loads [$block findNet $name]] {
+        set inst [$iterm getInst]
+        if {![is_leaf $inst] && ![is_clock_gate $inst] && ![is_sink $inst]} continue
+        set late [lindex [below $iterm] 0]
+        if {$late > $window_late} {
+          lappend candidates [list [dict get $pins [pin_name $iterm] depth] $late [$inst getName] [[$iterm getMTerm] getName]]
+        }
+      }
+    }
+    set candidates [lsort -integer -index 0 [lsort -real -decreasing -index 1 $candidates]]
+    set left {}
+    foreach candidate $candidates {
+      lassign $candidate depth late name pin
+      set iterm [[$block findInst $name] findITerm $pin]
+      if {[moved_above $iterm]} continue
+      if {![move_pin $iterm $window_early [expr {$window_late - 0.03}] late]} {
+        lappend left [pin_name $iterm]
+      }
+    }
+    utl::info FLW 132 "$port: [llength $candidates] branches end after $window_late ns"
+    foreach name $left {
+      lassign [split $name /] inst_name pin
+      if {[moved_above [[$block findInst $inst_name] findITerm $pin]]} continue
+      lappend report "left     $name ends at [format %.3f [dict get $pins $name late]] ns"
+    }
+  }
+}
+
+# A clock pin over the slew limit moves to a nearer net that ends no later
+# and at most 0.15 ns earlier than its own. The pins of one net that find
+# none share a repeater halfway between the driver and them, where the
+# window has room for it. The repeater is taken to add one delay step and
+# to save half of the wire's delay.
+if {[info exists eco_clock_slew]} {
+  set stranded [dict create]
+  dict for {name pin} $pins {
+    if {[dict get $pin slew] <= $eco_clock_slew} continue
+    lassign [split $name /] inst_name pin_name
+    if {$inst_name in $moved} continue
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set net [dict get $nets [[$iterm getNet] getName]]
+    if {[dict get $net rule]} {
+      lappend report [format "slew     %s keeps %.3f ns on a trunk net" $name [dict get $pin slew]]
+      continue
+    }
+    set late [lindex [below $iterm] 0]
+    lassign [dict get $windows [dict get $net port]] window_early window_late
+    set wanted [expr {min($late, $window_late - 0.03)}]
+    if {[move_pin $iterm [expr {$wanted - 0.15}] $wanted slew]} continue
+    dict lappend stranded [[$iterm getNet] getName] $iterm
+  }
+
+  set repeaters 0
+  dict for {from iterms} $stranded {
+    set net [$block findNet $from]
+    set entry [dict get $nets $from]
+    lassign [dict get $windows [dict get $entry port]] window_early window_late
+    lassign [location [[$net getFirstOutput] getInst]] dx dy
+    set sum_x 0.0
+    set sum_y 0.0
+    set late -1e9
+    set wire 0.0
+    foreach iterm $iterms {
+      lassign [location [$iterm getInst]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      set late [expr {max($late, [lindex [below $iterm] 0])}]
+      set wire [expr {max($wire, [dict get $pins [pin_name $iterm] arrival] - [dict get $entry arrival])}]
+    }
+    set names [lmap iterm $iterms {pin_name $iterm}]
+    set new_late [expr {$late + $delay_step - $wire / 2.0}]
+    if {$new_late > $window_late} {
+      lappend report [format "slew     %s keep their slew: a repeater would end at %.3f ns" [join $names] $new_late]
+      continue
+    }
+    set x [expr {($dx + $sum_x / [llength $iterms]) / 2.0}]
+    set y [expr {($dy + $sum_y / [llength $iterms]) / 2.0}]
+    add_buffer $repeater_cell clock_eco_repeater $iterms $x $y
+    lappend moved {*}[lmap iterm $iterms {[$iterm getInst] getName}]
+    incr repeaters
+    set line [format "repeater %s on %s at %.0f,%.0f: latest %.3f to %.3f ns" [join $names] $from $x $y $late $new_late]
+    lappend report $line
+    utl::info FLW 133 $line
+  }
+  utl::info FLW 134 "$repeaters clock repeaters"
+}
+
+# A buffer that lost every load goes, and so does the one before it if it
+# then drives nothing either.
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![is_clock_buffer $inst]} continue
+    set net [output_net $inst]
+    if {$net eq "NULL" || [llength [loads $net]] || ![dict exists $nets [$net getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    if {$input ne "NULL"} {
+      lappend touched_nets [$input getName]
+    }
+    lappend report "removed  [$inst getName], which drives nothing"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Fanout split
+# ----------------------------------------------------------------------------
+# A clock buffer over the fanout limit gets a twin on the same input, which
+# takes the loads on the far side of the median along the wider axis.
+set twins 0
+foreach name [dict keys $nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} continue
+  set loads [loads $net]
+  if {[llength $loads] <= $fanout_limit} continue
+  set inst [$driver getInst]
+  set input [[$inst findITerm A] getNet]
+  if {[llength [loads $input]] >= $fanout_limit} {
+    lappend report "fanout   $name keeps [llength $loads] loads: its input net is full"
+    continue
+  }
+
+  set xs [lmap iterm $loads {lindex [location [$iterm getInst]] 0}]
+  set ys [lmap iterm $loads {lindex [location [$iterm getInst]] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -real -index 0 [lmap iterm $loads {list [lindex [location [$iterm getInst]] $axis] $iterm}]]
+  set half [expr {[llength $sorted] / 2}]
+  set own [lindex [location $inst] $axis]
+  set lower [lrange $sorted 0 [expr {$half - 1}]]
+  set upper [lrange $sorted $half end]
+  set far [expr {abs([lindex $lower 0 0] - $own) > abs([lindex $upper end 0] - $own) ? $lower : $upper}]
+
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach entry $far {
+    lassign [location [[lindex $entry 1] getInst]] px py
+    set sum_x [expr {$sum_x + $px}]
+    set sum_y [expr {$sum_y + $py}]
+  }
+  set twin [odb::dbInst_create $block [$inst getMaster] clock_twin_$twins]
+  $twin setLocation [expr {round($sum_x / [llength $far] * $units)}] [expr {round($sum_y / [llength $far] * $units)}]
+  $twin setPlacementStatus PLACED
+  [$twin findITerm A] connect $input
+  set twin_net [odb::dbNet_create $block clock_twin_net_$twins]
+  $twin_net setSigType CLOCK
+  [$twin findITerm X] connect $twin_net
+  foreach entry $far {
+    set iterm [lindex $entry 1]
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  lappend touched_nets $name [$input getName] [$twin_net getName]
+  lappend report "fanout   $name: [llength $far] of [llength $loads] loads to clock_twin_$twins"
+  incr twins
+}
+utl::info FLW 135 "$twins clock buffers split"
+
+# ----------------------------------------------------------------------------
+# Route the touched nets
+# ----------------------------------------------------------------------------
+set channel [open $report_dir/6_4_clock.txt w]
+puts $channel [join $report "\n"]
+close $channel
+
+# A level with nothing to move keeps its routed database as it is.
+if {![llength $touched_nets]} {
+  utl::info FLW 136 "no clock change"
+  file copy -force $build_dir/6_3_route.odb $build_dir/6_4_clock.odb
+  exit
+}
+
+remove_fillers
+set changed [legalize_changed $masters]
+route_touched $changed [lsort -unique $touched_nets] $report_dir/6_4_clock
+check_supply {VDD VSS}
+write_stage_db $build_dir/6_4_clock.odb
