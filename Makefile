@@ -151,22 +151,24 @@ $(BUILD_DIR)/6_3_route.odb: $(STAMP_DIR)/route
 	$(TIMED) $(ROUTER) -log $(LOG_DIR)/6_3_route.log flow/scripts/route.tcl
 
 # The ECO repairs the last clock, timing and slew misses on the routed
-# database and routes only the nets that it touched. Clock branches move
-# first, and the timing repair works on their extracted wires, in as many
-# rounds as the level sets, each on the wires of the round before.
+# database and routes only the nets that it touched. In each round clock
+# branches move first, and the timing repair works on their extracted
+# wires. A level sets its number of rounds, each on the wires of the round
+# before.
 $(BUILD_DIR)/6_4_eco.odb: $(STAMP_DIR)/eco
-	EXTRACT_SOURCE=6_3_route EXTRACT_DIR=route_spef \
-	  $(TIMED) $(OPENROAD) -log $(LOG_DIR)/6_4_extract_route.log flow/scripts/extract.tcl
-	$(TIMED) $(ROUTER) -log $(LOG_DIR)/6_4_clock.log flow/scripts/clock_eco.tcl
-	@set -e; source=6_4_clock; \
+	@set -e; source=6_3_route; \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
-	  stem=6_4_eco_$$round; spef=eco_$$round; \
+	  clock=6_4_clock_$$round; stem=6_4_eco_$$round; \
+	  if [ $$round -eq 1 ]; then clock=6_4_clock; fi; \
 	  if [ $$round -eq $(ECO_ROUNDS) ]; then stem=6_4_eco; fi; \
-	  if [ $$round -eq 1 ]; then spef=eco; fi; \
-	  echo "ECO round $$round: $$source to $$stem"; \
-	  EXTRACT_SOURCE=$$source EXTRACT_DIR=$$spef \
+	  echo "ECO round $$round: $$source, clock moves to $$clock, repair to $$stem"; \
+	  EXTRACT_SOURCE=$$source EXTRACT_DIR=$${source}_spef \
+	    $(TIMED) $(OPENROAD) -log $(LOG_DIR)/$${clock}_extract.log flow/scripts/extract.tcl; \
+	  CLOCK_SOURCE=$$source CLOCK_SPEF=$${source}_spef CLOCK_TARGET=$$clock \
+	    $(TIMED) $(ROUTER) -log $(LOG_DIR)/$$clock.log flow/scripts/clock_eco.tcl; \
+	  EXTRACT_SOURCE=$$clock EXTRACT_DIR=$${clock}_spef \
 	    $(TIMED) $(OPENROAD) -log $(LOG_DIR)/$${stem}_extract.log flow/scripts/extract.tcl; \
-	  ECO_SOURCE=$$source ECO_SPEF=$$spef ECO_STEM=$$stem \
+	  ECO_SOURCE=$$clock ECO_SPEF=$${clock}_spef ECO_STEM=$$stem \
 	    $(TIMED) $(ROUTER) -log $(LOG_DIR)/$$stem.log flow/scripts/eco.tcl; \
 	  source=$$stem; \
 	done

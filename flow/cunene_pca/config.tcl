@@ -201,10 +201,10 @@ set eco_hold_margin      0.08
 set slew_buffer          sg13g2_buf_4
 
 # Setup keeps 0.05 ns, and hold buffers may not take it below that: with
-# 0.0 there, 755 hold buffers left -0.063 ns at slow once routed. The top
-# takes one round. A second one put slew buffers on the merge's critical
-# paths and gave back 0.084 ns of setup.
-set eco_rounds           1
+# 0.0 there, 755 hold buffers left -0.063 ns at slow once routed. A second
+# round corrects the clock moves on the first round's own wires, where
+# moved leaves ran up to 0.3 ns earlier than estimated (run T7).
+set eco_rounds           2
 
 # The partitions' registers take clk_core from 2.22 to 2.87 ns at slow
 # across the hierarchy (run T6). The top's own sinks are held between 2.35

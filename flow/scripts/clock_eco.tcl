@@ -9,14 +9,17 @@ source flow/checks/sdc.tcl
 source flow/checks/supply.tcl
 set_thread_count $::env(ROUTE_THREADS)
 
-read_db $build_dir/6_3_route.odb
+# A round reads the database and parasitics that the Makefile names.
+set source $::env(CLOCK_SOURCE)
+set target $::env(CLOCK_TARGET)
+read_db $build_dir/$source.odb
 read_libraries slow
 set_dont_use $dont_use_cells
 set_parasitic_estimates
 
 set ::clock_tree_built 1
 read_sdc_checked [sdc_file $flow_mode]
-read_corner_spefs slow $build_dir/route_spef
+read_corner_spefs slow $build_dir/$::env(CLOCK_SPEF)
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -83,6 +86,7 @@ proc read_tree {port} {
         lappend pending [list [output_net $inst] [$inst getName] [expr {$depth + 1}]]
       }
     }
+    $net setSigType CLOCK
     dict set ::nets [$net getName] [dict create port $port group $group open $open \
       rule [expr {[$net getName] in $rule}] arrival $arrival place $place loads [llength [loads $net]]]
   }
@@ -130,8 +134,14 @@ proc is_leaf {inst} {
   return [expr {[is_clock_buffer $inst] && [llength [nets_below $inst]] == 1}]
 }
 
-# A new clock buffer at x, y (um) between a net and some of its loads.
+# A new clock buffer at x, y (um) between a net and some of its loads. Its
+# number follows those of an earlier round.
 set added 0
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_eco_[a-z]+_([0-9]+)$} [$inst getName] -> number]} {
+    set added [expr {max($added, $number)}]
+  }
+}
 proc add_buffer {master prefix iterms x y} {
   set block [ord::get_db_block]
   set net [[lindex $iterms 0] getNet]
@@ -230,13 +240,14 @@ proc move_pin {iterm lowest wanted reason} {
   set best {}
   set padded {}
   dict for {name entry} $::nets {
-    if {![dict get $entry open] || $name eq [$net getName] || $name in $own} continue
+    set current [expr {$name eq [$net getName]}]
+    if {![dict get $entry open] || $name in $own} continue
     if {[dict get $entry port] ne $port || [dict get $entry group] ne [dict get $here group]} continue
-    if {[dict get $entry loads] >= $::fanout_limit} continue
+    if {!$current && [dict get $entry loads] >= $::fanout_limit} continue
     lassign [dict get $entry place] nx ny
-    set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+    set distance [expr {$current ? 0.0 : abs($nx - $x) + abs($ny - $y)}]
     if {$distance > $::eco_clock_reach} continue
-    set shift [expr {[dict get $entry arrival] - $arrival}]
+    set shift [expr {$current ? 0.0 : [dict get $entry arrival] - $arrival}]
     if {$late + $shift > $wanted} continue
     if {$late + $shift < $lowest || $early + $shift < $window_early} {
       # Too early: a chain of delay buffers at the pin brings the branch
@@ -251,6 +262,7 @@ proc move_pin {iterm lowest wanted reason} {
       }
       continue
     }
+    if {$current} continue
     set cost [expr {($wanted - $late - $shift) + 0.0005 * $distance}]
     if {$best eq {} || $cost < [lindex $best 0]} {
       set best [list $cost $name $shift $distance 0]
@@ -265,10 +277,12 @@ proc move_pin {iterm lowest wanted reason} {
 
   lassign $best cost name shift distance count
   set from [$net getName]
-  $iterm disconnect
-  $iterm connect [$block findNet $name]
-  dict set ::nets $from loads [expr {[dict get $::nets $from loads] - 1}]
-  dict set ::nets $name loads [expr {[dict get $::nets $name loads] + 1}]
+  if {$name ne $from} {
+    $iterm disconnect
+    $iterm connect [$block findNet $name]
+    dict set ::nets $from loads [expr {[dict get $::nets $from loads] - 1}]
+    dict set ::nets $name loads [expr {[dict get $::nets $name loads] + 1}]
+  }
   foreach below_net $own {
     dict set ::nets $below_net arrival [expr {[dict get $::nets $below_net arrival] + $shift}]
   }
@@ -304,9 +318,10 @@ set masters [instance_masters]
 set touched_nets {}
 set moved {}
 
-# Leaf buffers, clock gates and sinks whose branch ends after the window
-# move to an earlier net, the ones nearest the root first. A sink moves on
-# its own only where its leaf found no earlier net.
+# Leaf buffers, clock gates and sinks whose branch leaves the window move
+# to a net that brings them inside it, the ones nearest the root first. A
+# branch that starts too early may also stay on its net behind delay
+# buffers. A sink moves on its own only where its leaf found no net.
 if {[info exists eco_clock_window]} {
   dict for {port window} $eco_clock_window {
     lassign $window window_early window_late
@@ -316,8 +331,8 @@ if {[info exists eco_clock_window]} {
       foreach iterm [loads [$block findNet $name]] {
         set inst [$iterm getInst]
         if {![is_leaf $inst] && ![is_clock_gate $inst] && ![is_sink $inst]} continue
-        set late [lindex [below $iterm] 0]
-        if {$late > $window_late} {
+        lassign [below $iterm] late early
+        if {$late > $window_late || $early < $window_early} {
           lappend candidates [list [dict get $pins [pin_name $iterm] depth] $late [$inst getName] [[$iterm getMTerm] getName]]
         }
       }
@@ -328,15 +343,16 @@ if {[info exists eco_clock_window]} {
       lassign $candidate depth late name pin
       set iterm [[$block findInst $name] findITerm $pin]
       if {[moved_above $iterm]} continue
-      if {![move_pin $iterm $window_early [expr {$window_late - 0.03}] late]} {
+      set reason [expr {[lindex [below $iterm] 0] > $window_late ? "late" : "early"}]
+      if {![move_pin $iterm $window_early [expr {$window_late - 0.03}] $reason]} {
         lappend left [pin_name $iterm]
       }
     }
-    utl::info FLW 132 "$port: [llength $candidates] branches end after $window_late ns"
+    utl::info FLW 132 "$port: [llength $candidates] branches leave $window_early to $window_late ns"
     foreach name $left {
       lassign [split $name /] inst_name pin
       if {[moved_above [[$block findInst $inst_name] findITerm $pin]]} continue
-      lappend report "left     $name ends at [format %.3f [dict get $pins $name late]] ns"
+      lappend report [format "left     %s spans %.3f to %.3f ns" $name [dict get $pins $name early] [dict get $pins $name late]]
     }
   }
 }
@@ -365,8 +381,33 @@ if {[info exists eco_clock_slew]} {
     dict lappend stranded [[$iterm getNet] getName] $iterm
   }
 
-  set repeaters 0
+  # Pins of one net within half the reach of each other share a repeater.
+  set groups {}
   dict for {from iterms} $stranded {
+    set clusters {}
+    foreach iterm $iterms {
+      lassign [location [$iterm getInst]] x y
+      set joined 0
+      for {set i 0} {$i < [llength $clusters]} {incr i} {
+        lassign [location [[lindex $clusters $i 0] getInst]] cx cy
+        if {abs($cx - $x) + abs($cy - $y) <= $eco_clock_reach / 2.0} {
+          lset clusters $i [concat [lindex $clusters $i] [list $iterm]]
+          set joined 1
+          break
+        }
+      }
+      if {!$joined} {
+        lappend clusters [list $iterm]
+      }
+    }
+    foreach cluster $clusters {
+      lappend groups [list $from $cluster]
+    }
+  }
+
+  set repeaters 0
+  foreach group $groups {
+    lassign $group from iterms
     set net [$block findNet $from]
     set entry [dict get $nets $from]
     lassign [dict get $windows [dict get $entry port]] window_early window_late
@@ -458,11 +499,12 @@ foreach name [dict keys $nets] {
     set sum_x [expr {$sum_x + $px}]
     set sum_y [expr {$sum_y + $py}]
   }
-  set twin [odb::dbInst_create $block [$inst getMaster] clock_twin_$twins]
+  set index [incr added]
+  set twin [odb::dbInst_create $block [$inst getMaster] clock_eco_twin_$index]
   $twin setLocation [expr {round($sum_x / [llength $far] * $units)}] [expr {round($sum_y / [llength $far] * $units)}]
   $twin setPlacementStatus PLACED
   [$twin findITerm A] connect $input
-  set twin_net [odb::dbNet_create $block clock_twin_net_$twins]
+  set twin_net [odb::dbNet_create $block clock_eco_twin_net_$index]
   $twin_net setSigType CLOCK
   [$twin findITerm X] connect $twin_net
   foreach entry $far {
@@ -471,7 +513,7 @@ foreach name [dict keys $nets] {
     $iterm connect $twin_net
   }
   lappend touched_nets $name [$input getName] [$twin_net getName]
-  lappend report "fanout   $name: [llength $far] of [llength $loads] loads to clock_twin_$twins"
+  lappend report "fanout   $name: [llength $far] of [llength $loads] loads to clock_eco_twin_$index"
   incr twins
 }
 utl::info FLW 135 "$twins clock buffers split"
@@ -479,19 +521,19 @@ utl::info FLW 135 "$twins clock buffers split"
 # ----------------------------------------------------------------------------
 # Route the touched nets
 # ----------------------------------------------------------------------------
-set channel [open $report_dir/6_4_clock.txt w]
+set channel [open $report_dir/$target.txt w]
 puts $channel [join $report "\n"]
 close $channel
 
 # A level with nothing to move keeps its routed database as it is.
 if {![llength $touched_nets]} {
   utl::info FLW 136 "no clock change"
-  file copy -force $build_dir/6_3_route.odb $build_dir/6_4_clock.odb
+  file copy -force $build_dir/$source.odb $build_dir/$target.odb
   exit
 }
 
 remove_fillers
 set changed [legalize_changed $masters]
-route_touched $changed [lsort -unique $touched_nets] $report_dir/6_4_clock
+route_touched $changed [lsort -unique $touched_nets] $report_dir/$target
 check_supply {VDD VSS}
-write_stage_db $build_dir/6_4_clock.odb
+write_stage_db $build_dir/$target.odb

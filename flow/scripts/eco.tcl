@@ -60,7 +60,7 @@ set resized 0
 set resized_insts {}
 set unsized {}
 foreach line [split [read $channel] "\n"] {
-  if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+  if {![regexp {^\s*(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name limit]} continue
   set pin [get_pins $pin_name]
   set db_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
   if {[$db_net getSigType] eq "CLOCK"} continue
@@ -82,17 +82,26 @@ foreach line [split [read $channel] "\n"] {
     lappend resized_insts [$inst getName]
     incr resized
   } elseif {[get_property $pin direction] eq "input"} {
-    lappend unsized $pin_name
+    lappend unsized [list $pin_name $limit]
   }
 }
 close $channel
 utl::info FLW 116 "$resized drivers of nets over a slew limit resized"
 
 # A driver with no stronger twin (a hold delay cell, an a22oi_1) gets a
-# buffer beside the load, which takes the slow edge off the pin.
+# buffer beside the load, which takes the slow edge off the pin. Where only
+# the flow's own slew bar is crossed and the load has under 0.3 ns of setup
+# slack, the buffer would cost more than the edge does, so the pin keeps it:
+# on the top's merge paths such buffers took back 0.08 ns of setup.
 set units [$block getDbUnitsPerMicron]
-foreach pin_name $unsized {
+set kept 0
+foreach entry $unsized {
+  lassign $entry pin_name limit
   set pin [get_pins $pin_name]
+  if {$limit >= $max_data_slew && [get_property $pin slack_max] < 0.3} {
+    incr kept
+    continue
+  }
   set iterm [sta::sta_to_db_pin $pin]
   set box [$iterm getBBox]
   set net [get_full_name [get_nets -of_objects $pin]]
@@ -100,7 +109,7 @@ foreach pin_name $unsized {
     -location [list [expr {[$box xCenter] / double($units)}] [expr {[$box yCenter] / double($units)}]] \
     -buffer_name slew_buffer -net_name slew_buffer_net
 }
-utl::info FLW 117 "[llength $unsized] buffers after hold delay cells"
+utl::info FLW 117 "[expr {[llength $unsized] - $kept}] buffers after hold delay cells, $kept slow edges kept on critical paths"
 
 # An SRAM output over its share of the pin's capacitance limit gets a
 # buffer at the pin, which then drives the routed wire.
