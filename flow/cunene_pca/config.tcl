@@ -210,10 +210,12 @@ set eco_rounds           2
 # across the hierarchy (run T6). The top's own sinks are held between 2.35
 # and 2.92 ns on the routed wires, which leaves 0.1 ns against the
 # specification's 0.8 ns of skew for the ECO's later changes (0.04 ns in the
-# first trial). clk_link is the top's alone and keeps its sinks between 1.45
-# and 2.15 ns, 0.77 ns apart once the early derate is taken. A branch that
-# ends later moves to an earlier net.
-set eco_clock_window     {clk_core {2.35 2.92} clk_link {1.45 2.15}}
+# first trial). clk_link is the top's alone, with the inbound FIFO at the
+# west end of the strip and the event FIFO's read side at the east end. Its
+# sinks are held between 1.75 and 2.30 ns, 0.72 ns apart once the early
+# derate and corner are taken (0.905 of the late arrival here); 1.45 to 2.15
+# ns left the event FIFO's SRAM clock and read pointers outside (run T8).
+set eco_clock_window     {clk_core {2.35 2.92} clk_link {1.75 2.30}}
 
 # Sign-off holds clock pins to 0.15 ns of slew at typical, which is 0.18 to
 # 0.20 ns at slow here. A branch moves only to a driver within reach (um).

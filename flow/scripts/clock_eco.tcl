@@ -251,9 +251,9 @@ proc move_pin {iterm lowest wanted reason} {
     if {$late + $shift > $wanted} continue
     if {$late + $shift < $lowest || $early + $shift < $window_early} {
       # Too early: a chain of delay buffers at the pin brings the branch
-      # up to the middle of what is allowed, if it still fits below.
-      set middle [expr {(max($lowest, $window_early + $late - $early) + $wanted) / 2.0}]
-      set count [expr {int(ceil(($middle - $late - $shift) / $::delay_step))}]
+      # half a step inside what is allowed, if it still fits below.
+      set floor [expr {max($lowest, $window_early + $late - $early) + $::delay_step / 2.0}]
+      set count [expr {int(ceil(($floor - $late - $shift) / $::delay_step))}]
       set padded_shift [expr {$shift + $count * $::delay_step}]
       if {$count > 12 || $late + $padded_shift > $wanted} continue
       set cost [expr {$count + 0.002 * $distance}]
