@@ -66,7 +66,7 @@ the run that decided it.
      - Hold planned at fast only; SRAM input hold reaches 1.05 ns at slow, leaving about -0.1 ns on about 120 SRAM pins a partition.
      - Setup and hold repaired at both corners in both modes; about 0.8 ns of hold delay on flop-to-SRAM inputs.
      - sign-off timing, hold at slow on the SRAM pins, both levels
-     - open: the partition meets hold at every corner in both modes (+0.021 ns, run P11, SIGNOFF PASS); the top misses by 0.003 ns at slow on one event-FIFO SRAM address pin (run T6)
+     - closed: the partition meets hold at every corner in both modes (+0.021 ns, run P11, SIGNOFF PASS); the top, which missed by 0.003 ns at slow on one event-FIFO SRAM address pin in run T6, meets hold at every corner and mode in the sign-off run of T10, and flat timing across the hierarchy passes in both modes at both corners (run T10)
    * - B2
      - medium
      - The TopMetal1 run inside a partition was measured at neither level.

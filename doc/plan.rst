@@ -401,8 +401,13 @@ judged on its extracted wires:
   takes the far half of its loads.
 
 The window of 2.35 to 2.92 ns holds the die's skew near 0.7 ns and leaves
-0.1 ns for the repair rounds that follow. For ``clk_link``, which is the
-top's alone, the window is 1.45 to 2.15 ns.
+0.1 ns for the repair that follows. ``clk_link`` is the top's alone and
+reaches both ends of the strip, the inbound FIFO in the west and the event
+FIFO's read side in the east, so its window is 1.75 to 2.30 ns and the
+inbound FIFO's gates wait behind delay buffers. The top runs two rounds of
+clock moves and repair, the second on the first one's extracted wires,
+because a moved leaf that had hung on a long wire lands up to 0.3 ns
+earlier than the first round's estimate.
 
 
 10. Test

@@ -29,6 +29,12 @@ P9     c085004     pca_channel  ECO        +0.129    0.000      +0.021    0     
 T5     c085004     cunene_pca   GRT        +0.217    0.000      +0.040    0         n/r    3,670.08 x 1,840.86
 P11    5ef9734     pca_channel  ECO        +0.113    0.000      +0.021    0         0      880.32 x 1,239.84       partition_clock_spine
 T6     5ef9734     cunene_pca   ECO        +0.011    0.000      -0.003    0         0      3,670.08 x 1,958.04     top_signoff_first
+P12    5ed892f     pca_channel  ECO        +0.154    0.000      +0.022    0         0      880.32 x 1,239.84       make_signoff_first
+T9     5ed892f     cunene_pca   ECO        +0.023    0.000      +0.015    0         0      3,670.08 x 1,958.04     make_signoff_first
+P13    cc15ca8     pca_channel  ECO        +0.113    0.000      +0.021    0         0      880.32 x 1,239.84       make_signoff_first
+T7     cc15ca8     cunene_pca   ECO        +0.021    0.000      +0.075    0         n/r    3,670.08 x 1,958.04     top_clock_eco
+T8     ff99e35     cunene_pca   ECO        +0.083    0.000      +0.080    0         n/r    3,670.08 x 1,958.04     top_clock_eco
+T10    3875150     cunene_pca   ECO        +0.083    0.000      +0.080    0         0      3,670.08 x 1,958.04     top_clock_eco
 =====  ==========  ===========  =========  ========  =========  ========  ========  =====  ======================  ========================
 
 T1 ran on an earlier partition abstract of 790.08 x 1,213.38 um and T2 on the
@@ -49,8 +55,19 @@ hold are the flow's own after the ECO, and its router and DRC columns the
 router's markers. The record merge_queue_burst covers the bench case that
 changed the RTL between T5 and T6.
 
+P12 and T9 are the first ``make signoff`` from a clean clone, on commit
+5ed892f; their figures are the sign-off command's whole runs, both SIGNOFF
+FAIL (``make_signoff_first``). P13 is P11's routed database through the
+two-round ECO of commit cc15ca8, SIGNOFF PASS in a sign-off run that was
+not recorded. T7 and T8 are the top of T6's routing (P11's views) through
+the ECO with clock moves: T7 one round, T8 and T10 two, with different
+windows for ``clk_link`` in the second round. T7's and T8's figures are the
+flow's own after their ECO, and their sign-off runs were stopped before DRC
+once the next run was under way. T10's are the sign-off command's whole
+run, recorded in ``signoff.csv``.
+
 The RTL is frozen at commit 9b15f62, after the result-queue fix and the
-thirteen top core chains; runs P11 and T6 are built on it. The bench runs are recorded in ``bench_first_pass`` and ``bench_mutants``.
+thirteen top core chains; every run from P11 and T6 on is built on it. The bench runs are recorded in ``bench_first_pass`` and ``bench_mutants``.
 
 The test command was run from a clean clone of commit a32d043 with an empty
 environment (``env -i`` with only ``PATH``): ``.ci/run`` passed in 6 min 42 s
