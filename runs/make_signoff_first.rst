@@ -1,6 +1,6 @@
-===================================
+=======================================
 First make signoff from a clean clone
-===================================
+=======================================
 
 ``make signoff`` was run once in one piece, from a clean clone of commit
 5ed892f with an empty build folder, on 15 cores shared with other runs. It
@@ -64,6 +64,6 @@ check's undecided via-stack segments. The flat IR run passed (8.46 mV VDD,
 8.47 mV VSS against 24 mV at 232.84 mW).
 
 Every step ran and reported, and the failing summary made the command fail,
-as it must. The fixes for the top's misses are in the ECO stage of
-``runs/top_clock_eco`` and in the electromigration check of commit
-9f2eb6a. ``make signoff`` has not yet run on those commits.
+as it must. The fixes for the top's misses are in the ECO stage of the run
+record "Top clock and timing ECO" and in the electromigration check of
+commit 9f2eb6a. ``make signoff`` has not yet run on those commits.

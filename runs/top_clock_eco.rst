@@ -2,11 +2,11 @@
 Top clock and timing ECO
 ==============================
 
-Runs T7 and T8 took the routed top of the same flow as T6 (RTL of commit
-9b15f62, partition views of run P11) through a new ECO stage and then
-through the sign-off command's whole run and the project's own checks. T6
-had left four of the command's checks open and three of the project's own
-(``runs/top_signoff_first``).
+Runs T7, T8 and T10 took the routed top of run T6 (RTL of commit 9b15f62,
+partition views of run P11) through a new ECO stage and then through the
+sign-off command's whole run and the project's own checks. T6 had left four
+of the command's checks open and three of the project's own (run record
+"Top, first route and sign-off").
 
 Cause
 =====
@@ -34,7 +34,7 @@ Fix
 ===
 
 The ECO stage now starts each round with clock moves on the routed
-database, judged on its extracted wires (``doc/plan.rst``, section 9):
+database, judged on its extracted wires (Cunene-PCA implementation plan, section 9, Clock trees):
 leaves, clock gates and registers that end outside the window of 2.35 to
 2.92 ns move to another clock net of their group in reach, with delay
 buffers where the only net in reach is too early; clock pins over 0.17 ns of
@@ -111,11 +111,12 @@ flat IR drop, 1.25 x peak power              8.47 / 8.35 mV          8.43 / 8.31
 ===========================================  ======================  ======================
 
 T10 leaves the cell count open, as every run has since the merge queue grew
-(``runs/merge_queue_burst``), and the trunk net from the last delay buffer
+(run record "Merge queue and the result burst"), and the trunk net from the last delay buffer
 to ``u_chan3``'s clock pin, which every ECO routed again the same way: a
 5.92 um Metal1 segment at the minimum width beside the partition's edge,
 although global routing now keeps clock nets off Metal1.
 
 Not done: ``make signoff`` has not run on these commits from a clean clone,
 so T10's layout rests on the routing of T6 and the views of P11, and the
-rebuilt levels of such a run would be new runs (``runs/make_signoff_first``).
+rebuilt levels of such a run would be new runs (run record "First make
+signoff from a clean clone").
