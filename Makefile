@@ -104,7 +104,7 @@ $(eval $(call stamp_rule,place, \
   flow/scripts/ties.tcl $(FLOW_SDC) flow/checks/sdc.tcl flow/checks/macros.tcl \
   flow/checks/supply.tcl flow/checks/ties.tcl, $(BUILD_DIR)/4_pdn.odb))
 $(eval $(call stamp_rule,cts, \
-  $(COMMON) $(CONFIG)@Clock_tree flow/scripts/cts.tcl flow/scripts/clock.tcl flow/scripts/channel.tcl \
+  $(COMMON) $(CONFIG)@Clock_tree $(CONFIG)@Routing flow/scripts/cts.tcl flow/scripts/clock.tcl flow/scripts/channel.tcl \
   $(FLOW_SDC) flow/checks/sdc.tcl flow/checks/macros.tcl flow/checks/supply.tcl $(BLOCK_VIEWS), \
   $(BUILD_DIR)/5_place.odb))
 $(eval $(call stamp_rule,grt, \

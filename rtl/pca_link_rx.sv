@@ -264,4 +264,40 @@ module pca_link_rx (
     end
   end
 
+  // A synchronized pointer moves at most two steps in a cycle, so one that
+  // moves further was reset by the other domain. It must arrive a cycle after
+  // the flush has blocked this side, so that a pointer bit that resolves a
+  // cycle early still finds it blocked.
+  logic                core_checked;
+  logic [PTR_BITS-1:0] write_ptr_core;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      core_checked <= 1'b0;
+    end else begin
+      core_checked <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    write_ptr_core[PTR_BITS-1] = write_gray_core[PTR_BITS-1];
+    for (int bit_index = PTR_BITS - 2; bit_index >= 0; bit_index--) begin
+      write_ptr_core[bit_index] = write_ptr_core[bit_index+1] ^ write_gray_core[bit_index];
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (core_checked && $past(core_checked)
+        && PTR_BITS'(write_ptr_core - $past(write_ptr_core)) > PTR_BITS'(2)) begin
+      write_reset_after_flush : assert ($past(core_flush));
+    end
+  end
+
+  always @(posedge clk_link) begin
+    if (link_checked && $past(link_checked)
+        && PTR_BITS'(read_ptr_link - $past(read_ptr_link)) > PTR_BITS'(2)) begin
+      read_reset_after_flush : assert ($past(link_flush));
+    end
+  end
+
 endmodule

@@ -26,6 +26,7 @@ set threads      4
 # Synthesis
 # ----------------------------------------------------------------------------
 set clock_period_ps  7518
+set abc_script       "+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c"
 
 # ----------------------------------------------------------------------------
 # Floorplan

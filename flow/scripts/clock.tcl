@@ -142,8 +142,8 @@ proc trunk_nets {port} {
   return $nets
 }
 
-proc routing_layer_names {} {
-  lassign $::signal_layers bottom top
+proc routing_layer_names {span} {
+  lassign $span bottom top
   set names {}
   set inside 0
   foreach layer [[ord::get_db_tech] getLayers] {

@@ -103,14 +103,16 @@ balance_clock_groups clk_core $cts_delay_buffer $cts_balance_tolerance $cts_bala
 # Trunk rule
 # ----------------------------------------------------------------------------
 # The trunk is routed at twice the width and twice the spacing of each
-# signal layer: in a partition the nets from the clock pin to the first
-# branch, at the top the whole H-tree and each other clock's first level.
-# It is set after the balance, whose buffers on the H-tree split its nets.
+# layer that the detailed router may use: in a partition the nets from the
+# clock pin to the first branch, at the top the whole H-tree and each other
+# clock's first level. Metal1 is in the rule too, because the router takes
+# it to reach a buffer placed beside a partition pin (run T10). The rule is
+# set after the balance, whose buffers on the H-tree split its nets.
 set tech [ord::get_db_tech]
 set units [$tech getDbUnitsPerMicron]
 set widths {}
 set spacings {}
-foreach layer [routing_layer_names] {
+foreach layer [routing_layer_names $route_layers] {
   set object [$tech findLayer $layer]
   lappend widths   $layer [expr {2.0 * [$object getWidth] / $units}]
   lappend spacings $layer [expr {2.0 * [$object getSpacing] / $units}]

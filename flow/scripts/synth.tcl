@@ -55,10 +55,10 @@ puts $channel "set_driving_cell sg13g2_buf_4"
 puts $channel "set_load 0.010"
 close $channel
 
-# ABC maps for delay against the clock period. No buffering here, because
-# placement repairs fanout with real wire loads.
+# ABC maps against the clock period with the level's own script. No
+# buffering here, because placement repairs fanout with real wire loads.
 abc -liberty $cell_liberty {*}$dont_use_args -constr $constraints -D $clock_period_ps \
-  -script "+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c"
+  -script $abc_script
 
 splitnets
 opt_clean -purge
