@@ -101,8 +101,8 @@ the run that decided it.
      - high
      - A reset of one domain alone let the other side see the reset pointer before the flush request, and read a stale word.
      - Pointer synchronizers one stage longer than the flush request; the arriving request blocks reads until the handshake ends.
-     - bench ``test=resets``, ``test=reset_link``; crossing structure check
-     - closed: bench passes, and the crossing check on the top's final netlist passes with the handshakes, Gray pointers and FIFO words listed (run T6)
+     - bench ``test=resets``, ``test=reset_link``; RTL assertions ``write_reset_after_flush`` and ``read_reset_after_flush`` on each side of both FIFOs, which need a pointer reset by the other domain to arrive a cycle after the flush has blocked the reading side; crossing structure check
+     - closed: bench passes with the assertions at db17559 (16 of 16), and fails in ``test=fill``, ``reset_core``, ``reset_link`` and ``resets`` when the pointer synchronizers are cut to the request's two stages; the crossing check on the top's final netlist passes with the handshakes, Gray pointers and FIFO words listed (run T6)
    * - S3
      - high
      - With two merge line buffers, a stopped channel let line L+2 overwrite line L's hits before its records were written.

@@ -32,7 +32,10 @@ The trial figures count cells without buffers and tie cells. The partition
 is within 5% of its estimate. The top is 2.5 times its estimate, because the
 merge keeps four line buffers of 32 columns and four channels in flops and
 each channel's result queue holds sixteen beats in a shift register; the
-function needs both, so the top stays at its measured size.
+function needs both, so the top stays at its measured size. The frozen RTL
+maps to 38,272 top cells with the delay-oriented mapper that the partition
+uses and to 29,493 with the area-recovering mapper that the top now uses,
+whose placed timing is no worse (section 7.1 and the run table).
 
 The sizing parameter ``LANES`` (package ``pca_pkg``) is the number of pixels a
 channel takes each cycle. The specification accepts 2 to 4; the design is
@@ -245,15 +248,15 @@ partition width        2P macro 702.83 um + 176 um east column, so that the     
                        die comes out about twice as wide as tall
 partition height       core / width in 3.78 um rows, plus one row of margin      1,239.84 um
 die width              4 partitions + 3 channels and 2 edge bands of 29.76 um    3,670.08 um
-top cells              synthesized with scan flops, one shared tie cell for      1,029,146 um2
+top cells              synthesized with scan flops, one shared tie cell for      1,019,837 um2
                        6.8 tied pins, plus 9% for placement repair
 top SRAMs              49,489 + 2 x 96,266 um2                                   242,022 um2
-north strip height     ((1,029,146 + 242,022) / 0.54 + 22,500 keep-out) / die    650.16 um
+north strip height     ((1,019,837 + 242,022) / 0.54 + 22,500 keep-out) / die    646.38 um
                        width, in whole rows
 south and north bands  nine rows, for a pair of 10 um TopMetal2 straps 5 um      34.02 um
                        apart
-die height             34.02 + 1,239.84 + 650.16 + 34.02                          1,958.04 um
-aspect                 die width / die height                                    1.87
+die height             34.02 + 1,239.84 + 646.38 + 34.02                          1,954.26 um
+aspect                 die width / die height                                    1.88
 =====================  ========================================================  ==============
 
 The partition core at exactly 52% would be 1,049,563 um2, 3% less than the
@@ -262,12 +265,12 @@ utilization is 50.4%, within the 2 points that the target check allows, so
 the partition outline stands. After the clock tree, hold repair and the ECO
 the routed partition holds 54.3% (sign-off's figure, run P11). The top's
 strip is derived from the netlist by the floorplan script, and its placed
-utilization is 52.8%. The edge bands and channels are 29.76 um, one
+utilization is 52.5% (run T12). The edge bands and channels are 29.76 um, one
 TopMetal1 strap pitch of the top grid, so that every band and channel carries
-a strap pair. The top holds about 33,000 cells of its own against the
+a strap pair. The top holds about 29,500 cells of its own against the
 estimate of 12,000, mostly the merge's four line buffers and its result
-queues of 16 beats, so its strip is 650 um high where the estimate gave
-250 um, and the die is 1.87 times as wide as tall. Every flop of the kit has
+queues of 16 beats, so its strip is 646 um high where the estimate gave
+250 um, and the die is 1.88 times as wide as tall. Every flop of the kit has
 a reset pin, so a flop without a reset gets a tie cell; placement shares one
 tie cell among at most 8 tied pins within 60 um.
 
