@@ -114,7 +114,7 @@ $(eval $(call stamp_rule,route, \
   $(COMMON) $(CONFIG)@Routing flow/scripts/route.tcl flow/checks/supply.tcl, $(BUILD_DIR)/6_2_grt.odb))
 $(eval $(call stamp_rule,eco, \
   $(COMMON) $(CONFIG)@Floorplan $(CONFIG)@Clock_tree $(CONFIG)@Routing $(CONFIG)@ECO flow/scripts/extract.tcl \
-  flow/scripts/clock_eco.tcl \
+  flow/scripts/clock_eco.tcl $(if $(BLOCKS),flow/scripts/block_clock.tcl) \
   flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/parasitics.tcl flow/scripts/clock.tcl \
   $(FLOW_SDC) flow/checks/sdc.tcl flow/checks/supply.tcl, $(BUILD_DIR)/6_3_route.odb))
 $(eval $(call stamp_rule,final, \
@@ -152,9 +152,10 @@ $(BUILD_DIR)/6_3_route.odb: $(STAMP_DIR)/route
 
 # The ECO repairs the last clock, timing and slew misses on the routed
 # database and routes only the nets that it touched. In each round clock
-# branches move first, and the timing repair works on their extracted
-# wires. A level sets its number of rounds, each on the wires of the round
-# before.
+# branches move first, then a level with hardened blocks delays the blocks'
+# clock pins whose registers start before the window, and the timing repair
+# works on their extracted wires. A level sets its number of rounds, each on
+# the wires of the round before.
 $(BUILD_DIR)/6_4_eco.odb: $(STAMP_DIR)/eco
 	@set -e; source=6_3_route; \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
@@ -166,6 +167,8 @@ $(BUILD_DIR)/6_4_eco.odb: $(STAMP_DIR)/eco
 	    $(TIMED) $(OPENROAD) -log $(LOG_DIR)/$${clock}_extract.log flow/scripts/extract.tcl; \
 	  CLOCK_SOURCE=$$source CLOCK_SPEF=$${source}_spef CLOCK_TARGET=$$clock \
 	    $(TIMED) $(ROUTER) -log $(LOG_DIR)/$$clock.log flow/scripts/clock_eco.tcl; \
+	  $(if $(BLOCKS),CLOCK_SPEF=$${source}_spef CLOCK_TARGET=$$clock \
+	    $(TIMED) $(ROUTER) -log $(LOG_DIR)/$${clock}_blocks.log flow/scripts/block_clock.tcl;) \
 	  EXTRACT_SOURCE=$$clock EXTRACT_DIR=$${clock}_spef \
 	    $(TIMED) $(OPENROAD) -log $(LOG_DIR)/$${stem}_extract.log flow/scripts/extract.tcl; \
 	  ECO_SOURCE=$$clock ECO_SPEF=$${clock}_spef ECO_STEM=$$stem \

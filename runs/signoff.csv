@@ -15,16 +15,16 @@ cunene_pca,synth_cells,38289
 cunene_pca,timed_endpoints,46241
 cunene_pca,wire_length_um,4.42766e+06
 pca_channel,bench_sample_cycles,256
-pca_channel,cell_area_um2,345632
+pca_channel,cell_area_um2,345335
 pca_channel,core_area_um2,1.08243e+06
 pca_channel,die_area_um2,1.09146e+06
-pca_channel,excepted_endpoints,5096
+pca_channel,excepted_endpoints,5092
 pca_channel,exceptions,8
-pca_channel,hold_slack_ns,0.021371
+pca_channel,hold_slack_ns,0.022992
 pca_channel,max_delays_ns,4
 pca_channel,period_ns,7.518
-pca_channel,power_mw,42.4472
-pca_channel,setup_slack_ns,0.113092
+pca_channel,power_mw,42.3696
+pca_channel,setup_slack_ns,0.189704
 pca_channel,synth_cells,16237
-pca_channel,timed_endpoints,13862
-pca_channel,wire_length_um,1.14991e+06
+pca_channel,timed_endpoints,13860
+pca_channel,wire_length_um,1.14933e+06

@@ -211,11 +211,12 @@ set slew_buffer          sg13g2_buf_4
 # moved leaves ran up to 0.3 ns earlier than estimated (run T7).
 set eco_rounds           2
 
-# The partitions' registers take clk_core from 2.22 to 2.87 ns at slow
-# across the hierarchy (run T6). The top's own sinks are held between 2.35
-# and 2.92 ns on the routed wires, which leaves 0.1 ns against the
-# specification's 0.8 ns of skew for the ECO's later changes (0.04 ns in the
-# first trial). clk_link is the top's alone, with the inbound FIFO at the
+# The top's own sinks and the partitions' registers are held between 2.35
+# and 2.92 ns of clk_core at slow on the routed wires, which leaves 0.1 ns
+# against the specification's 0.8 ns of skew for the ECO's later changes
+# (0.04 ns in the first trial). The partitions get delay buffers at their
+# clock pins where their registers start earlier, since the tree's balance
+# brought them to 2.10 ns in run T12 (skew 0.879 ns). clk_link is the top's alone, with the inbound FIFO at the
 # west end of the strip and the event FIFO's read side at the east end. Its
 # sinks are held between 1.75 and 2.30 ns, 0.72 ns apart once the early
 # derate and corner are taken (0.905 of the late arrival here); 1.45 to 2.15
