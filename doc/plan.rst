@@ -402,6 +402,10 @@ judged on its extracted wires:
   one net share a repeater halfway along its wire.
 - A clock buffer over the fanout limit of 8 gets a twin on its input, which
   takes the far half of its loads.
+- A partition whose registers start before 2.35 ns, counted as its clock
+  pin's arrival plus the clock tree path arcs of its slow view, gets delay
+  buffers in front of its clock pin, on the trunk rule, to half a buffer
+  inside the window, as long as its latest register stays inside too.
 
 The window of 2.35 to 2.92 ns holds the die's skew near 0.7 ns and leaves
 0.1 ns for the repair that follows. ``clk_link`` is the top's alone and

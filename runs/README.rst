@@ -35,6 +35,10 @@ P13    cc15ca8     pca_channel  ECO        +0.113    0.000      +0.021    0     
 T7     cc15ca8     cunene_pca   ECO        +0.021    0.000      +0.075    0         n/r    3,670.08 x 1,958.04     top_clock_eco
 T8     ff99e35     cunene_pca   ECO        +0.083    0.000      +0.080    0         n/r    3,670.08 x 1,958.04     top_clock_eco
 T10    3875150     cunene_pca   ECO        +0.083    0.000      +0.080    0         0      3,670.08 x 1,958.04     top_clock_eco
+T11    db17559     cunene_pca   ECO        +0.212    0.000      +0.080    0         0      3,670.08 x 1,954.26     make_signoff_second
+P14    db17559     pca_channel  ECO        +0.190    0.000      +0.023    0         0      880.32 x 1,239.84       make_signoff_second
+T12    db17559     cunene_pca   ECO        +0.278    0.000      +0.080    0         0      3,670.08 x 1,954.26     make_signoff_second
+T13    4616010     cunene_pca   ECO        +0.277    0.000      +0.079    0         0      3,670.08 x 1,954.26     make_signoff_second
 =====  ==========  ===========  =========  ========  =========  ========  ========  =====  ======================  ========================
 
 T1 ran on an earlier partition abstract of 790.08 x 1,213.38 um and T2 on the
@@ -65,6 +69,14 @@ windows for ``clk_link`` in the second round. T7's and T8's figures are the
 flow's own after their ECO, and their sign-off runs were stopped before DRC
 once the next run was under way. T10's are the sign-off command's whole
 run, recorded in ``signoff.csv``.
+
+T11 is the top on P11's views with the flow of commit db17559 and the RTL
+of 9b15f62, without that commit's FIFO assertions. P14 and T12 were built by
+``make signoff`` from a clean clone of db17559, which was stopped after its
+build steps, and T13 is T12's routed database through the ECO of commit
+4616010. The figures of T11 and T12 are the flow's own after their ECO, with
+the router's markers in the DRC column; P14's and T13's are the sign-off
+command's whole runs (SIGNOFF PASS), recorded in ``signoff.csv``.
 
 The RTL is frozen at commit 9b15f62, after the result-queue fix and the
 thirteen top core chains; every run from P11 and T6 on is built on it. The bench runs are recorded in ``bench_first_pass`` and ``bench_mutants``.

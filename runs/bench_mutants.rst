@@ -58,8 +58,8 @@ top 3                  ``status_count`` only delays a status record, whose time 
                        ports do not fix
 top 15                 the link leaves reset one ``clk_link`` edge sooner; the
                        specification sets only an upper limit
-top 30                 a haze bank without reset is loaded by line 33 after every
-                       enable before it is used
+top 29, top 30         a haze bank without reset is loaded by line 33 after every
+                       enable before it is used (29 in the draw of run T13)
 top 105, channel 92    pipeline valid flops without reset are cleared by the first
                        clock while their reset input holds
 channel 95             group 0 with no word occurs only between lines

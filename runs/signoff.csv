@@ -1,19 +1,19 @@
 name,figure,value
 cunene_pca,bench_sample_cycles,256
-cunene_pca,cell_area_um2,1.24892e+06
-cunene_pca,core_area_um2,7.18616e+06
-cunene_pca,die_area_um2,7.18616e+06
+cunene_pca,cell_area_um2,1.22929e+06
+cunene_pca,core_area_um2,7.17229e+06
+cunene_pca,die_area_um2,7.17229e+06
 cunene_pca,excepted_endpoints,288
 cunene_pca,exceptions,15
-cunene_pca,hold_slack_ns,0.079742
+cunene_pca,hold_slack_ns,0.07934
 cunene_pca,ksamples_per_s,519.586
 cunene_pca,max_delays_ns,30.518
 cunene_pca,period_ns,7.518
-cunene_pca,power_mw,185.32
-cunene_pca,setup_slack_ns,0.083435
-cunene_pca,synth_cells,38289
+cunene_pca,power_mw,184.884
+cunene_pca,setup_slack_ns,0.277092
+cunene_pca,synth_cells,29510
 cunene_pca,timed_endpoints,46241
-cunene_pca,wire_length_um,4.42766e+06
+cunene_pca,wire_length_um,4.135e+06
 pca_channel,bench_sample_cycles,256
 pca_channel,cell_area_um2,345335
 pca_channel,core_area_um2,1.08243e+06
