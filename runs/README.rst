@@ -87,7 +87,8 @@ of wall time, again from commit ec9b32f in 5 min 43 s, where runs P3 and T4
 came out with the same slack, from commit 14d21d8 (the raised input
 band) in 7 min 38 s, from commit 609f180 in 9 min 21 s, and from commits
 ff99e35, 3875150 and 36e0624 in 11 min 05 s, 8 min 14 s and 6 min 29 s,
-with sign-off and flow runs sharing the machine. It ran the lock, design, bench and mutant checks of both
+and from commit c7e5c11 in 9 min 47 s, with sign-off and flow runs sharing
+the machine. It ran the lock, design, bench and mutant checks of both
 levels, both levels through placement with every flow check, the target
 check and its planted faults, the partition's scan shift, the four-state
 simulation and the early sign-off run of both placed levels. In a clone the

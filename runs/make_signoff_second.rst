@@ -131,3 +131,38 @@ The ``make signoff`` run from the clean clone was stopped after both
 builds, once T11 had shown the power-source error, so its sign-off steps did
 not run on db17559. P14's sign-off ran at 39b6a73 and T13's at 4616010, both
 with ``--record``, which writes their figures to ``runs/signoff.csv``.
+
+``make signoff`` was then run at commit c7e5c11 in the same checkout. Every
+build step found its stamp current (1 s each), so it signed off and checked
+P14 and T13 as they stood, now with their figures recorded:
+
+::
+
+    PASS  build_pca_channel               1 s  make LEVEL=pca_channel VIEW_SOURCE=6_final final views layout-views
+    PASS  build_cunene_pca                1 s  make LEVEL=cunene_pca VIEW_SOURCE=6_final final
+    PASS  signoff_pca_channel           681 s  signoff run signoff/pca_channel.toml --out build/signoff/pca_channel
+    PASS  signoff_cunene_pca           2746 s  signoff run signoff/cunene_pca.toml --out build/signoff/cunene_pca
+    PASS  handoff_pca_channel             5 s  make LEVEL=pca_channel VIEW_SOURCE=6_final handoff
+    PASS  handoff_cunene_pca             11 s  make LEVEL=cunene_pca VIEW_SOURCE=6_final handoff
+    PASS  em_pca_channel                 81 s  make LEVEL=pca_channel VIEW_SOURCE=6_final check-em
+    PASS  tm2_pca_channel                 3 s  make LEVEL=pca_channel VIEW_SOURCE=6_final check-tm2
+    PASS  trunk_pca_channel              10 s  make LEVEL=pca_channel VIEW_SOURCE=6_final check-trunk
+    PASS  targets_pca_channel             1 s  make LEVEL=pca_channel VIEW_SOURCE=6_final check-targets
+    PASS  scan_shift_pca_channel          8 s  env SCAN_STAGE=6_final tests/scan/run.sh pca_channel
+    PASS  em_cunene_pca                 245 s  make LEVEL=cunene_pca VIEW_SOURCE=6_final check-em
+    PASS  tm2_cunene_pca                  5 s  make LEVEL=cunene_pca VIEW_SOURCE=6_final check-tm2
+    PASS  trunk_cunene_pca               27 s  make LEVEL=cunene_pca VIEW_SOURCE=6_final check-trunk
+    PASS  targets_cunene_pca              3 s  make LEVEL=cunene_pca VIEW_SOURCE=6_final check-targets
+    PASS  scan_shift_cunene_pca         113 s  env SCAN_STAGE=6_final tests/scan/run.sh cunene_pca
+    PASS  flat_timing                     0 s  make LEVEL=cunene_pca VIEW_SOURCE=6_final check-flat-timing
+    PASS  clock_tree                      0 s  make LEVEL=cunene_pca VIEW_SOURCE=6_final check-clock-tree
+    PASS  flat_ir                       290 s  make LEVEL=cunene_pca VIEW_SOURCE=6_final check-flat-ir
+    PASS  fourstate                      20 s  make fourstate
+
+Every step passed: P14 SIGNOFF PASS with 28 checks and T13 with 30, the
+record check included, and every project check. The flat timing and clock
+tree steps found their reports current, because the netlists and SPEF were
+the ones they had been run on about two hours before. No step of this run rebuilt
+a level, so it does not yet show that a clean checkout of c7e5c11 rebuilds
+to a passing layout, since placement and routing do not repeat exactly.
+
