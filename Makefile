@@ -200,8 +200,17 @@ $(VIEW_DIR)/$(LEVEL).v: $(BUILD_DIR)/6_final.odb | $(VIEW_DIR)
 	cp $(BUILD_DIR)/6_final.v $@
 
 # A level that holds hardened blocks takes their views from their own build.
-$(foreach block,$(BLOCKS),build/$(block)/views/%):
-	$(MAKE) $(if $(filter %.gds %.v,$@),layout-views,views) LEVEL=$(word 2,$(subst /, ,$@))
+# Each rule has several targets, so one sub-make writes them together; a
+# rule per file started one sub-make per view under -j, and two of them
+# wrote the same partial Liberty file.
+define block_view_rules
+build/$(1)/views/%.lef $(foreach corner,$(CORNERS),build/$(1)/views/%_$(corner).lib):
+	$$(MAKE) views LEVEL=$(1)
+
+build/$(1)/views/%.gds build/$(1)/views/%.v:
+	$$(MAKE) layout-views LEVEL=$(1)
+endef
+$(foreach block,$(BLOCKS),$(eval $(call block_view_rules,$(block))))
 
 # ----------------------------------------------------------------------------
 # Checks
