@@ -27,9 +27,13 @@ export FLOW_CONFIG     := $(CONFIG)
 export TMPDIR          := /tmp
 export OMP_NUM_THREADS := $(THREADS)
 
+# Stages that change a database run in a fixed environment, so that a build
+# repeats exactly; checks run as they are.
+FIXED    := flow/scripts/fixed_env.sh
 YOSYS    := yosys
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
-ROUTER   := openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
+STAGE    := $(FIXED) openroad -no_init -no_splash -exit -threads $(THREADS)
+ROUTER   := $(FIXED) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 STAMP    := tclsh flow/scripts/stamp.tcl
 TIMED    := /usr/bin/time -f "%e s elapsed, %M kB peak"
 
@@ -59,7 +63,7 @@ endif
 BLOCK_VIEWS := $(foreach block,$(BLOCKS),build/$(block)/views/$(block).lef \
                  $(foreach corner,$(CORNERS),build/$(block)/views/$(block)_$(corner).lib))
 
-COMMON := flow/scripts/common.tcl $(CONFIG)@Design
+COMMON := flow/scripts/common.tcl $(FIXED) $(CONFIG)@Design
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -129,19 +133,19 @@ $(BUILD_DIR)/1_synth.v: $(STAMP_DIR)/synth
 	$(TIMED) $(YOSYS) -q -l $(LOG_DIR)/1_synth.log -c flow/scripts/synth.tcl
 
 $(BUILD_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan
-	$(TIMED) $(OPENROAD) -log $(LOG_DIR)/2_floorplan.log flow/scripts/floorplan.tcl
+	$(TIMED) $(STAGE) -log $(LOG_DIR)/2_floorplan.log flow/scripts/floorplan.tcl
 
 $(BUILD_DIR)/3_scan.odb: $(STAMP_DIR)/scan
-	$(TIMED) $(OPENROAD) -log $(LOG_DIR)/3_scan.log flow/scripts/scan.tcl
+	$(TIMED) $(STAGE) -log $(LOG_DIR)/3_scan.log flow/scripts/scan.tcl
 
 $(BUILD_DIR)/4_pdn.odb: $(STAMP_DIR)/pdn
-	$(TIMED) $(OPENROAD) -log $(LOG_DIR)/4_pdn.log flow/scripts/pdn.tcl
+	$(TIMED) $(STAGE) -log $(LOG_DIR)/4_pdn.log flow/scripts/pdn.tcl
 
 $(BUILD_DIR)/5_place.odb: $(STAMP_DIR)/place
-	$(TIMED) $(OPENROAD) -log $(LOG_DIR)/5_place.log flow/scripts/place.tcl
+	$(TIMED) $(STAGE) -log $(LOG_DIR)/5_place.log flow/scripts/place.tcl
 
 $(BUILD_DIR)/6_1_cts.odb: $(STAMP_DIR)/cts
-	$(TIMED) $(OPENROAD) -log $(LOG_DIR)/6_1_cts.log flow/scripts/cts.tcl
+	$(TIMED) $(STAGE) -log $(LOG_DIR)/6_1_cts.log flow/scripts/cts.tcl
 
 # Routing runs on more threads than the other stages.
 $(BUILD_DIR)/6_2_grt.odb: $(STAMP_DIR)/grt
@@ -164,13 +168,13 @@ $(BUILD_DIR)/6_4_eco.odb: $(STAMP_DIR)/eco
 	  if [ $$round -eq $(ECO_ROUNDS) ]; then stem=6_4_eco; fi; \
 	  echo "ECO round $$round: $$source, clock moves to $$clock, repair to $$stem"; \
 	  EXTRACT_SOURCE=$$source EXTRACT_DIR=$${source}_spef \
-	    $(TIMED) $(OPENROAD) -log $(LOG_DIR)/$${clock}_extract.log flow/scripts/extract.tcl; \
+	    $(TIMED) $(STAGE) -log $(LOG_DIR)/$${clock}_extract.log flow/scripts/extract.tcl; \
 	  CLOCK_SOURCE=$$source CLOCK_SPEF=$${source}_spef CLOCK_TARGET=$$clock \
 	    $(TIMED) $(ROUTER) -log $(LOG_DIR)/$$clock.log flow/scripts/clock_eco.tcl; \
 	  $(if $(BLOCKS),CLOCK_SPEF=$${source}_spef CLOCK_TARGET=$$clock \
 	    $(TIMED) $(ROUTER) -log $(LOG_DIR)/$${clock}_blocks.log flow/scripts/block_clock.tcl;) \
 	  EXTRACT_SOURCE=$$clock EXTRACT_DIR=$${clock}_spef \
-	    $(TIMED) $(OPENROAD) -log $(LOG_DIR)/$${stem}_extract.log flow/scripts/extract.tcl; \
+	    $(TIMED) $(STAGE) -log $(LOG_DIR)/$${stem}_extract.log flow/scripts/extract.tcl; \
 	  ECO_SOURCE=$$clock ECO_SPEF=$${clock}_spef ECO_STEM=$$stem \
 	    $(TIMED) $(ROUTER) -log $(LOG_DIR)/$$stem.log flow/scripts/eco.tcl; \
 	  source=$$stem; \
@@ -178,7 +182,7 @@ $(BUILD_DIR)/6_4_eco.odb: $(STAMP_DIR)/eco
 
 # The final database, its GDS and its netlist come from one stage.
 $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final
-	$(TIMED) $(OPENROAD) -log $(LOG_DIR)/6_5_final.log flow/scripts/finish.tcl
+	$(TIMED) $(STAGE) -log $(LOG_DIR)/6_5_final.log flow/scripts/finish.tcl
 	$(TIMED) klayout -zz -r flow/scripts/stream.py -rd build_dir=$(BUILD_DIR) \
 	  -rd top=$(call config_value,$$top_module) -rd blocks_list="$(BLOCKS)" > $(LOG_DIR)/6_6_stream.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/6_6_stream.log; exit 1; }
@@ -187,10 +191,10 @@ $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final
 # because a session with several corners gives the fast view the slow
 # corner's clock-to-output.
 $(VIEW_DIR)/$(LEVEL).lef: $(STAMP_DIR)/views | $(VIEW_DIR)
-	VIEW=lef $(TIMED) $(OPENROAD) -log $(LOG_DIR)/7_views_lef.log flow/scripts/views.tcl
+	VIEW=lef $(TIMED) $(STAGE) -log $(LOG_DIR)/7_views_lef.log flow/scripts/views.tcl
 
 $(VIEW_DIR)/$(LEVEL)_%.lib: $(STAMP_DIR)/views | $(VIEW_DIR)
-	VIEW=$* $(TIMED) $(OPENROAD) -log $(LOG_DIR)/7_views_$*.log flow/scripts/views.tcl
+	VIEW=$* $(TIMED) $(STAGE) -log $(LOG_DIR)/7_views_$*.log flow/scripts/views.tcl
 
 # The layout and netlist views are the routed level's own.
 $(VIEW_DIR)/$(LEVEL).gds: $(BUILD_DIR)/6_final.odb | $(VIEW_DIR)
