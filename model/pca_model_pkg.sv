@@ -233,12 +233,20 @@ package pca_model_pkg;
   // Channel
   // ----------------------------------------------------------------------------
 
+  // A result beat carries column group g (columns 4g to 4g + 3) of a line and
+  // leaves line_* in cycle leave. later counts the ticks that reached the
+  // channel after the line's own, up to two; late_at is the cycle in which
+  // the second one arrived. The channel drops the beat if it leaves after
+  // that cycle.
   typedef struct {
-    bit        valid;
+    longint    leave;
     int        tag;
-    bit [31:0] hits;
-    int        sums [COLUMNS];
-  } line_result_t;
+    int        group;
+    bit [3:0]  hits;
+    int        sums [4];
+    int        later;
+    longint    late_at;
+  } result_beat_t;
 
   class pca_channel_model;
 
@@ -267,6 +275,7 @@ package pca_model_pkg;
     int        pend_tag;
     int        pend_code;
     int        pend_later;
+    longint    pend_late_at;
 
     // line release
     bit        rel;
@@ -274,9 +283,12 @@ package pca_model_pkg;
     int        rel_tag;
     int        rel_code;
     int        rel_later;
+    longint    rel_late_at;
+    int        rel_line;
     int        rel_haze_shift;
     int        rel_thr_shift;
     int        rel_int [COLUMNS];
+    int        rel_res [COLUMNS];
 
     // detector
     int        lines;
@@ -287,8 +299,8 @@ package pca_model_pkg;
     bit        framing;
     bit        config_err;
 
-    // line completed in this cycle
-    line_result_t result;
+    // result beats in the detector, in the order they leave
+    result_beat_t outq [$];
 
     // counters
     int        lines_released;
@@ -331,7 +343,7 @@ package pca_model_pkg;
       overrun      = 0;
       framing      = 0;
       config_err   = 0;
-      result.valid = 0;
+      outq.delete();
     endfunction
 
     function pca_channel_model copy();
@@ -345,8 +357,16 @@ package pca_model_pkg;
       if (pend != o.pend || rel != o.rel || lines != o.lines) return 0;
       if (overrun != o.overrun || framing != o.framing || config_err != o.config_err) return 0;
       if (pend && (pend_tag != o.pend_tag || pend_code != o.pend_code || pend_later != o.pend_later)) return 0;
+      if (pend && pend_later >= 2 && pend_late_at != o.pend_late_at) return 0;
       if (rel && (rel_left != o.rel_left || rel_tag != o.rel_tag || rel_later != o.rel_later)) return 0;
-      if (rel && rel_int != o.rel_int) return 0;
+      if (rel && rel_later >= 2 && rel_late_at != o.rel_late_at) return 0;
+      if (rel && (rel_int != o.rel_int || rel_res != o.rel_res || rel_line != o.rel_line)) return 0;
+      if (outq.size() != o.outq.size()) return 0;
+      foreach (outq[i]) begin
+        if (outq[i].leave != o.outq[i].leave || outq[i].tag != o.outq[i].tag || outq[i].group != o.outq[i].group
+            || outq[i].hits != o.outq[i].hits || outq[i].sums != o.outq[i].sums
+            || outq[i].later != o.outq[i].later || outq[i].late_at != o.outq[i].late_at) return 0;
+      end
       if (idle != o.idle) return 0;
       if (haze_shift != o.haze_shift || thr_shift != o.thr_shift) return 0;
       if (haze != o.haze) return 0;
@@ -359,12 +379,13 @@ package pca_model_pkg;
       return 1;
     endfunction
 
-    // true when a tick reaching the channel in this cycle gives another outcome
-    // than one reaching it in the next
-    function bit tick_sensitive(bit valid);
+    // True when a tick reaching the channel in this cycle gives another outcome
+    // than one reaching it in the next: at a sample boundary, and when a result
+    // beat of a line that has seen one later tick leaves in the next cycle.
+    function bit tick_sensitive(bit valid, longint at);
+      foreach (outq[i]) if (outq[i].later == 1 && outq[i].leave == at + 1) return 1;
       if (!valid) return 0;
       if (beat == 0 && (en_bit || applied || pend || rel)) return 1;
-      if (rel && rel_later == 1 && beat < GROUPS && rel_left[beat]) return 1;
       return 0;
     endfunction
 
@@ -383,22 +404,39 @@ package pca_model_pkg;
         fill    = 0;
       end
       if (applied && pend && !rel) begin
-        base      = (base + 1) % STAGES;
-        rel       = 1;
-        rel_left  = 8'hFF;
-        rel_tag   = pend_tag;
-        rel_code  = pend_code;
-        rel_later = pend_later;
-        pend      = 0;
+        base        = (base + 1) % STAGES;
+        rel         = 1;
+        rel_left    = 8'hFF;
+        rel_tag     = pend_tag;
+        rel_code    = pend_code;
+        rel_later   = pend_later;
+        rel_late_at = pend_late_at;
+        pend        = 0;
+
+        // the count saturates, because only the first 34 lines differ
+        if (lines <= FILL_LINES + 1) lines++;
+        rel_line = lines;
       end
     endfunction
 
     // Every tick that reaches the channel counts as a later tick for the line
-    // that is pending or being released, so a line is dropped once the merge
-    // has closed it.
-    function void tick_arrive(int tag, int code);
-      if (rel) rel_later++;
-      if (pend) pend_later++;
+    // that is pending, being released or still in the detector, so the beats
+    // of a line that the merge has closed are dropped.
+    function void tick_arrive(int tag, int code, longint at);
+      foreach (outq[i]) begin
+        if (outq[i].later < 2) begin
+          outq[i].later++;
+          if (outq[i].later == 2) outq[i].late_at = at;
+        end
+      end
+      if (rel) begin
+        rel_later++;
+        if (rel_later == 2) rel_late_at = at;
+      end
+      if (pend) begin
+        pend_later++;
+        if (pend_later == 2) pend_late_at = at;
+      end
       if (!en_bit) return;
       if (pend) begin
         overrun = 1;
@@ -411,43 +449,55 @@ package pca_model_pkg;
       pend_later = 0;
     endfunction
 
-    // the count saturates, because only the first 34 lines differ
-    function void complete_line();
-      int r [COLUMNS];
-      int threshold;
-      if (lines <= FILL_LINES + 1) lines++;
-      result.valid = 0;
-      result.tag   = rel_tag;
-      result.hits  = '0;
-      for (int c = 0; c < COLUMNS; c++) result.sums[c] = 0;
-      if (lines == FILL_LINES + 1) begin
-        for (int c = 0; c < COLUMNS; c++) haze[c] = rel_int[c] * 256;
-      end else if (lines > FILL_LINES + 1) begin
-        for (int c = 0; c < COLUMNS; c++) begin
-          r[c] = rel_int[c] - (haze[c] >>> 8);
-          if (r[c] < 0) r[c] = 0;
+    // A released word gives its columns' residuals and haze updates, and then
+    // the result beat of the group before it, whose right neighbour is now
+    // known. The last group's beat follows one cycle after that, with a zero
+    // right neighbour. Quiet lines of the fill leave with zero sums, and the
+    // 33rd loads the haze.
+    function void detect_word(int group, longint at);
+      for (int i = 0; i < 4; i++) begin
+        int c;
+        c = 4 * group + i;
+        rel_res[c] = 0;
+        if (rel_line == FILL_LINES + 1) begin
+          haze[c] = rel_int[c] * 256;
+        end else if (rel_line > FILL_LINES + 1) begin
+          rel_res[c] = rel_int[c] - (haze[c] >>> 8);
+          if (rel_res[c] < 0) rel_res[c] = 0;
           haze[c] = haze[c] + ((rel_int[c] * 256 - haze[c]) >>> rel_haze_shift);
         end
-        threshold = rel_code << rel_thr_shift;
-        for (int c = 0; c < COLUMNS; c++) begin
-          int s;
-          s = r[c];
-          if (c > 0) s += r[c-1];
-          if (c < COLUMNS - 1) s += r[c+1];
-          result.sums[c] = s;
-          result.hits[c] = (s > threshold);
-        end
       end
-      if (rel_later >= 2) begin
-        lines_dropped++;
-      end else begin
-        result.valid = 1;
-        lines_released++;
-      end
-      rel = 0;
+      if (group > 0) emit_beat(group - 1, at + 9);
+      if (group == GROUPS - 1) emit_beat(group, at + 10);
     endfunction
 
-    function void beat_in(logic [31:0] data, bit last);
+    function void emit_beat(int group, longint leave);
+      result_beat_t b;
+      int threshold;
+      b.leave   = leave;
+      b.tag     = rel_tag;
+      b.group   = group;
+      b.hits    = '0;
+      b.later   = (rel_later > 2) ? 2 : rel_later;
+      b.late_at = (b.later >= 2) ? rel_late_at : 0;
+      threshold = rel_code << rel_thr_shift;
+      for (int i = 0; i < 4; i++) begin
+        int c;
+        int sum;
+        c         = 4 * group + i;
+        b.sums[i] = 0;
+        if (rel_line > FILL_LINES + 1) begin
+          sum = rel_res[c];
+          if (c > 0) sum += rel_res[c-1];
+          if (c < COLUMNS - 1) sum += rel_res[c+1];
+          b.sums[i] = sum;
+          b.hits[i] = (sum > threshold);
+        end
+      end
+      outq.push_back(b);
+    endfunction
+
+    function void beat_in(logic [31:0] data, bit last, longint at);
       int stage;
       int group;
       int addr;
@@ -475,7 +525,8 @@ package pca_model_pkg;
         end
         if (release_word) begin
           rel_left[group] = 0;
-          if (rel_left == 0) complete_line();
+          detect_word(group, at);
+          if (rel_left == 0) rel = 0;
         end
       end
       if (last || beat == BEATS - 1) begin
@@ -636,9 +687,15 @@ package pca_model_pkg;
     int           line_zone [4];
     longint       line_closed_at [4];
     bit [3:0]     line_expect [4];
-    bit [3:0]     line_got [4];
+    bit [7:0]     line_beats [4][CHANNELS];
     bit [31:0]    line_hits [4][CHANNELS];
     int           line_sums [4][CHANNELS][COLUMNS];
+
+    // The second later tick closes a line once it reaches the channels, since
+    // the merge still files every beat that a channel sends before it drops
+    // the rest. close_ref is the cycle in which that tick left the generator.
+    bit           close_due [4];
+    longint       close_ref [4];
 
     // lines leave in line order, so a closed line waits for older ones
     expect_t      line_out [int][$];
@@ -735,7 +792,8 @@ package pca_model_pkg;
       if (words.size() != o.words.size()) return 0;
       if (parse_state != o.parse_state || parse_addr != o.parse_addr) return 0;
       if (link_discard != o.link_discard || link_in_packet != o.link_in_packet) return 0;
-      if (line_open != o.line_open || line_got != o.line_got || line_expect != o.line_expect) return 0;
+      if (line_open != o.line_open || line_beats != o.line_beats || line_expect != o.line_expect) return 0;
+      if (close_due != o.close_due || close_ref != o.close_ref) return 0;
       if (next_out != o.next_out || line_done.size() != o.line_done.size()) return 0;
       if (line_num != o.line_num) return 0;
       if (line_hits != o.line_hits || line_sums != o.line_sums) return 0;
@@ -780,6 +838,8 @@ package pca_model_pkg;
       for (int t = 0; t < 4; t++) begin
         line_open[t]      = 0;
         line_closed_at[t] = -1000;
+        close_due[t]      = 0;
+        close_ref[t]      = 0;
       end
       line_out.delete();
       line_done.delete();
@@ -1089,13 +1149,24 @@ package pca_model_pkg;
     // Merge
     // ------------------------------------------------------------------------
 
-    function void close_line(int t, bit by_tick);
+    // channels that have delivered all eight beats of the line with tag t
+    function bit [3:0] line_complete(int t);
+      bit [3:0] done;
+      for (int k = 0; k < CHANNELS; k++) done[k] = (line_beats[t][k] == 8'hFF);
+      return done;
+    endfunction
+
+    // A line closes when its last beat is filed or when its second later tick
+    // has reached the channels. Its records and offer window are timed from
+    // at: the capture of the count beat that released the last word, or the
+    // cycle in which the tick left the generator.
+    function void close_line(int t, bit by_tick, longint at);
       logic [63:0] records [$];
       bit [3:0] missing;
       expect_t e;
       e.flush_checked = 0;
-      e.offer_lo      = now + (by_tick ? OFFER_TICK_LO : OFFER_DONE_LO);
-      e.offer_hi      = now + (by_tick ? OFFER_TICK_HI : OFFER_DONE_HI);
+      e.offer_lo      = at + (by_tick ? OFFER_TICK_LO : OFFER_DONE_LO);
+      e.offer_hi      = at + (by_tick ? OFFER_TICK_HI : OFFER_DONE_HI);
       for (int c = 0; c < COLUMNS; c++) begin
         int mask;
         int peak;
@@ -1104,7 +1175,7 @@ package pca_model_pkg;
         peak     = 0;
         peak_sum = -1;
         for (int k = 0; k < CHANNELS; k++) begin
-          if (line_got[t][k] && line_hits[t][k][c]) begin
+          if (line_hits[t][k][c]) begin
             mask[k] = 1;
             if (line_sums[t][k][c] > peak_sum) begin
               peak     = k;
@@ -1128,7 +1199,7 @@ package pca_model_pkg;
         e.droppable    = 0;
         line_out[line_num[t]].push_back(e);
       end
-      missing = line_expect[t] & ~line_got[t];
+      missing = line_expect[t] & ~line_complete(t);
       if (missing != 0) begin
         e.is_status         = 1;
         e.reset_marker      = 0;
@@ -1137,8 +1208,8 @@ package pca_model_pkg;
         e.window.cause      = CAUSE_MISSING;
         e.window.missing    = int'(missing);
         e.window.line_exact = line_no;
-        e.window.t_lo       = now - 1;
-        e.window.t_hi       = now + W_READ;
+        e.window.t_lo       = at - 1;
+        e.window.t_hi       = at + W_READ;
         window_open(e.window);
         line_out[line_num[t]].push_back(e);
         lines_missing++;
@@ -1159,15 +1230,42 @@ package pca_model_pkg;
       end
     endfunction
 
-    function void deliver(int k, line_result_t r);
+    // A channel's line keeps the beats that arrived, also when the line closes
+    // with the channel missing.
+    function void deliver(int k, result_beat_t b);
       int t;
-      t = r.tag;
-      if (now - line_closed_at[t] < 24) hazard($sformatf("channel %0d line with tag %0d finished next to its close", k, t));
-      if (!line_open[t] || !line_expect[t][k] || line_got[t][k]) return;
-      line_got[t][k]  = 1;
-      line_hits[t][k] = r.hits;
-      for (int c = 0; c < COLUMNS; c++) line_sums[t][k][c] = r.sums[c];
-      if (line_got[t] == line_expect[t]) close_line(t, 0);
+      t = b.tag;
+      if (now - line_closed_at[t] < 24) hazard($sformatf("channel %0d beat with tag %0d next to its line's close", k, t));
+      if (!line_open[t] || !line_expect[t][k] || line_beats[t][k][b.group]) return;
+      line_beats[t][k][b.group] = 1;
+      for (int i = 0; i < 4; i++) begin
+        line_hits[t][k][4 * b.group + i] = b.hits[i];
+        line_sums[t][k][4 * b.group + i] = b.sums[i];
+      end
+      if ((line_expect[t] & ~line_complete(t)) == 0) close_line(t, 0, b.leave - 10);
+    endfunction
+
+    // Result beats that have left line_* reach the merge. A beat of a line
+    // whose second later tick reached the channel before the beat left is
+    // dropped there.
+    function void results_out(int k);
+      result_beat_t waiting [$];
+      foreach (ch[k].outq[i]) begin
+        result_beat_t b;
+        b = ch[k].outq[i];
+        if (b.later >= 2 && b.leave > b.late_at) begin
+          if (trace)
+            $display("trace %0d model channel %0d drops beat %0d of tag %0d, due at %0d after the tick at %0d",
+                     now, k, b.group, b.tag, b.leave, b.late_at);
+          if (b.group == GROUPS - 1) ch[k].lines_dropped++;
+        end else if (b.leave <= now) begin
+          if (b.group == GROUPS - 1) ch[k].lines_released++;
+          deliver(k, b);
+        end else begin
+          waiting.push_back(b);
+        end
+      end
+      ch[k].outq = waiting;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -1194,7 +1292,7 @@ package pca_model_pkg;
       for (int k = 0; k < CHANNELS; k++) begin
         bit valid;
         valid = pins.valid[k] && now >= release_cycle + first_beat;
-        if (f.is_tick && ch[k].tick_sensitive(valid)) return 1;
+        if (f.is_tick && ch[k].tick_sensitive(valid, now)) return 1;
         if (!f.is_tick && ch[k].enable_sensitive(valid, f.mask[k])) return 1;
       end
       return 0;
@@ -1213,7 +1311,6 @@ package pca_model_pkg;
 
     function void tick_leaves(logic [31:0] code_word);
       flight_t f;
-      int t;
       line_no     = (line_no + 1) & 20'hFFFFF;
       f.is_tick   = 1;
       f.leave_lo  = now;
@@ -1224,13 +1321,15 @@ package pca_model_pkg;
       f.codes     = code_word;
       f.mask      = en_mask;
       flight.push_back(f);
-      t = (line_no + 2) & 3;
-      if (line_open[t]) close_line(t, 1);
       line_open[f.tag]   = (en_mask != 0);
       line_num[f.tag]    = line_no;
       line_zone[f.tag]   = zone_next;
       line_expect[f.tag] = en_mask;
-      line_got[f.tag]    = 0;
+      for (int k = 0; k < CHANNELS; k++) begin
+        line_beats[f.tag][k] = '0;
+        line_hits[f.tag][k]  = '0;
+        for (int c = 0; c < COLUMNS; c++) line_sums[f.tag][k][c] = 0;
+      end
       if (en_mask == 0) begin
         lines_closed++;
         line_done[line_no] = 1;
@@ -1347,7 +1446,13 @@ package pca_model_pkg;
           end
           if (!arrive) break;
           if (f.is_tick) begin
-            for (int k = 0; k < CHANNELS; k++) ch[k].tick_arrive(f.tag, int'(f.codes[8*k +: 8]));
+            int t;
+            for (int k = 0; k < CHANNELS; k++) ch[k].tick_arrive(f.tag, int'(f.codes[8*k +: 8]), now);
+            t = (f.tag + 2) & 3;
+            if (line_open[t] && line_num[t] == ((f.line - 2) & 20'hFFFFF)) begin
+              close_due[t] = 1;
+              close_ref[t] = f.leave_lo;
+            end
           end else begin
             for (int k = 0; k < CHANNELS; k++) ch[k].en_bit = f.mask[k];
           end
@@ -1371,12 +1476,16 @@ package pca_model_pkg;
       if (phase == 5) begin
         for (int k = 0; k < CHANNELS; k++) begin
           if (p.valid[k] && now >= release_cycle + first_beat) begin
-            ch[k].result.valid = 0;
-            ch[k].beat_in(p.data[k], p.last[k]);
-            if (ch[k].result.valid) deliver(k, ch[k].result);
-            ch[k].result.valid = 0;
+            ch[k].beat_in(p.data[k], p.last[k], now);
           end else begin
             ch[k].idle_cycle();
+          end
+          results_out(k);
+        end
+        for (int t = 0; t < 4; t++) begin
+          if (close_due[t]) begin
+            close_due[t] = 0;
+            if (line_open[t]) close_line(t, 1, close_ref[t]);
           end
         end
         phase = 6;

@@ -64,10 +64,43 @@ top 105, channel 92    pipeline valid flops without reset are cleared by the fir
                        clock while their reset input holds
 channel 95             group 0 with no word occurs only between lines
 top 102                differs only if a release runs past the next applied tick
+channel 26             the slots are taken in the order 0, 3, 2, 1, a renaming of
+                       four identical slots that all reset alike, so no port differs
 =====================  =============================================================
 
-Top 23 (a merge queue eight entries deep; six is the deepest seen) and
-channel 26 and 109 (a tick taken on the boundary that ends a release while
-the line's last word is still in the detector) might be reached by a longer
-test and were not attempted. Review row O3/L5 asks for the boundary to be
+Top 23 (a merge queue eight entries deep; six is the deepest seen) might be
+reached by a longer test and was not attempted. Channel 109 is caught since
+commit 0a5c18f was followed by the late-tail case below. Review row O3/L5 asks for the boundary to be
 swept in every cycle; the bench sweeps it in steps of 4 cycles.
+
+
+4. Late line tails
+==================
+
+Channel mutant 109 holds bit 1 of the slot counter's input at 1, so a
+channel uses two of its four line slots and takes a slot again one line
+after its last use. It shows only when a tick is taken while the last result
+beats of the slot's earlier line are still in the detector. ``test=framing``
+now starts with 20 rounds in which every channel releases groups 0 to 5 of
+line L in a 6-beat sample, waits for tick L+1, releases groups 6 and 7 in an
+8-beat sample whose last beat is captured between 6 cycles after and 13
+cycles before the slot of tick L+2, and applies L+1 at the next beat. Stage
+31 of L is bright, so a tail beat filed under L+2 raises L+2's peak sums.
+
+The model used to drop a late line whole, while the interface specification
+(section 4.6) drops only the result beats that leave in the third cycle
+after the second later tick or later, and keeps the line's earlier beats.
+No earlier run reached the difference. The model now times each result beat
+as the interface specification's port timing gives it, drops beats by that
+rule, and lets the merge file a partial line. The unchanged design passes
+every run with it; with the old model the new case failed on the design as
+specified (``seen event line 37 ... mask f ..., expected ... mask e``).
+
+With mutant 109 written into the RTL by hand, ``test=framing`` fails with
+``seen event line 39 zone 255 col 20 mask e peak ch1 sum 765, expected ...
+sum 100``, and with the mutant in channel 0 alone it fails at the tails
+from -3 to 4 and passes at the other twelve. The partition's mutant check in
+a clone with the case gave 29 of 30 over all modules and 19 of 20 in control
+logic (was 18), with 26 and 92 left, as listed above. ``test=framing`` takes
+0.66 s against 0.43 s, and the twelve runs about 9.6 s together.
+

@@ -32,9 +32,10 @@
 
   task automatic queue_sample(int k, int beats, bit last, int gap);
     sample_plan_t s;
-    s.beats = beats;
-    s.last  = last;
-    s.gap   = gap;
+    s.beats       = beats;
+    s.last        = last;
+    s.gap         = gap;
+    s.bright_beat = -1;
     plan[k].push_back(s);
   endtask
 
@@ -385,10 +386,56 @@
     end
   endtask
 
+  // Line tails against the second later tick. In each round a channel
+  // releases groups 0 to 5 of line L in a 6-beat sample and stays idle while
+  // tick L+1 arrives. An 8-beat sample then releases groups 6 and 7, with its
+  // last beat captured `tail` cycles before the slot of tick L+2, and the
+  // next beat applies L+1 at once, so L+2 is taken while the last results of
+  // L are still in the detector. Stage 31 of L is bright, so a tail that left
+  // with the tag of L+2 would raise the peak sums of L+2. A short sample
+  // brings the channel back to its phase for the next round. Over 20 rounds
+  // each channel takes every tail from -6 to 13 once, in an order of its own.
+  task automatic framing_late_tails();
+    localparam int ROUNDS = 20;
+    longint slot_start;
+    longint beat0 [4];
+    to_phase(60);
+    slot_start = cyc - 60;
+
+    // beat 0 of the first 6-beat sample, after the running sample and the
+    // bright one
+    for (int k = 0; k < 4; k++) beat0[k] = beat0_cycle[k] + 2 * SLOT;
+
+    // The 8-beat sample's last beat is captured 6 + idle + 8 cycles after
+    // the 6-beat sample's beat 0 is driven. Each round lasts four slots.
+    for (int r = 0; r < ROUNDS; r++) begin
+      for (int k = 0; k < 4; k++) begin
+        int tail;
+        int idle;
+        tail = (r + 5 * k) % ROUNDS - 6;
+        idle = int'(slot_start + 3 * SLOT - tail - beat0[k]) - 14;
+        if (trace)
+          $display("trace %0d round %0d channel %0d: tail %0d, last word at %0d", cyc, r, k, tail,
+                   slot_start + 4 * SLOT * r + 3 * SLOT - tail);
+        queue_sample(k, 256, 1, 0);
+        plan[k][plan[k].size() - 1].bright_beat = 248;
+        queue_sample(k, 6, 1, idle);
+        queue_sample(k, 8, 1, 0);
+        queue_sample(k, 256, 1, 0);
+        queue_sample(k, 3 * SLOT - (6 + idle + 8 + 256), 1, 0);
+      end
+    end
+    slots(4 * ROUNDS + 2);
+    status_between_boundaries();
+    for (int k = 0; k < 4; k++) clear_status(k, 3);
+    status_between_boundaries();
+  endtask
+
   task automatic run_framing();
     data_mode = DATA_RAMP;
     start_detection(1, 0, 4, 0);
     slots(36);
+    framing_late_tails();
 
     framing_round(0, 1, 248, 249, 1);
     framing_round(250, 0, 1, 248, 0);

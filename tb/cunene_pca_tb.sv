@@ -156,10 +156,13 @@ module cunene_pca_tb;
   localparam int DATA_RAMP   = 0;
   localparam int DATA_RANDOM = 1;
 
+  // bright_beat: beats from this one to the end of the sample carry counts of
+  // 240 and above; -1 for none
   typedef struct {
     int beats;
     bit last;
     int gap;
+    int bright_beat;
   } sample_plan_t;
 
   int           data_mode;
@@ -182,7 +185,8 @@ module cunene_pca_tb;
 
   function automatic logic [7:0] pixel_count(int k, int sample, int beat, int lane);
     int c;
-    if (sample >= bright_from[k] && sample < bright_to[k])
+    if ((sample >= bright_from[k] && sample < bright_to[k])
+        || (current[k].bright_beat >= 0 && beat >= current[k].bright_beat))
       return 8'd240 | hash4(k, sample, beat, lane + 4) [3:0];
     if (data_mode == DATA_RAMP) begin
       c = 24 + sample / 2 + ((beat * 5 + lane * 3 + k * 7) & 15);
@@ -210,9 +214,10 @@ module cunene_pca_tb;
         if (!in_sample[k]) begin
           if (plan[k].size() > 0) current[k] = plan[k].pop_front();
           else begin
-            current[k].beats = 256;
-            current[k].last  = 1;
-            current[k].gap   = stream_gap[k];
+            current[k].beats       = 256;
+            current[k].last        = 1;
+            current[k].gap         = stream_gap[k];
+            current[k].bright_beat = -1;
           end
           in_sample[k]  = 1;
           beat_index[k] = 0;
@@ -847,6 +852,7 @@ module cunene_pca_tb;
       threshold_code[k] = 8'd1;
       bright_from[k]    = 0;
       bright_to[k]      = 0;
+      current[k].bright_beat = -1;
     end
     stream_run     = '0;
     stream_pause   = '0;
