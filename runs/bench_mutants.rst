@@ -69,8 +69,8 @@ channel 26             the slots are taken in the order 0, 3, 2, 1, a renaming o
 =====================  =============================================================
 
 Top 23 (a merge queue eight entries deep; six is the deepest seen) might be
-reached by a longer test and was not attempted. Channel 109 is caught since
-commit 0a5c18f was followed by the late-tail case below. Review row O3/L5 asks for the boundary to be
+reached by a longer test and was not attempted. Channel 109 is caught by the
+late-tail case of commit ef55af3 (section 4). Review row O3/L5 asks for the boundary to be
 swept in every cycle; the bench sweeps it in steps of 4 cycles.
 
 
