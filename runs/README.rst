@@ -39,6 +39,10 @@ T11    db17559     cunene_pca   ECO        +0.212    0.000      +0.080    0     
 P14    db17559     pca_channel  ECO        +0.190    0.000      +0.023    0         0      880.32 x 1,239.84       make_signoff_second
 T12    db17559     cunene_pca   ECO        +0.278    0.000      +0.080    0         0      3,670.08 x 1,954.26     make_signoff_second
 T13    4616010     cunene_pca   ECO        +0.277    0.000      +0.079    0         0      3,670.08 x 1,954.26     make_signoff_second
+P15    4f4c8f6     pca_channel  ECO        +0.027    0.000      +0.022    0         0      880.32 x 1,239.84       make_signoff_third
+T14    4f4c8f6     cunene_pca   ECO        +0.263    0.000      +0.076    0         0      3,670.08 x 1,954.26     make_signoff_third
+P16    0a5c18f     pca_channel  ECO        +0.121    0.000      +0.021    0         0      880.32 x 1,239.84       make_signoff_third
+T15    0a5c18f     cunene_pca   ECO        +0.190    0.000      +0.074    0         0      3,670.08 x 1,954.26     make_signoff_third
 =====  ==========  ===========  =========  ========  =========  ========  ========  =====  ======================  ========================
 
 T1 ran on an earlier partition abstract of 790.08 x 1,213.38 um and T2 on the
@@ -78,6 +82,15 @@ build steps, and T13 is T12's routed database through the ECO of commit
 the router's markers in the DRC column; P14's and T13's are the sign-off
 command's whole runs (SIGNOFF PASS), recorded in ``signoff.csv``.
 
+P15 and T14 were built by ``make signoff`` from a clean clone of commit
+4f4c8f6. P15's figures are the sign-off command's whole run (SIGNOFF FAIL on
+the record check alone). T14's are the flow's own after its ECO, with the
+router's markers in the DRC column, since its sign-off run was stopped. P16
+and T15 were built by ``make signoff`` from a clean clone of 0a5c18f, the
+first with every stage in a fixed environment, and their figures are the
+sign-off command's whole runs at commit 3af902b (SIGNOFF PASS), recorded in
+``signoff.csv``.
+
 The RTL is frozen at commit 9b15f62, after the result-queue fix and the
 thirteen top core chains; every run from P11 and T6 on is built on it. The bench runs are recorded in ``bench_first_pass`` and ``bench_mutants``.
 
@@ -97,6 +110,15 @@ attempt, on an unfinished bench, failed on the top's mutant bar (21 of 30)
 and once on the partition's mutant check with "prlimit: failed to execute
 ... Text file busy" while both levels' checks ran side by side; that error
 did not recur.
+
+At commit b5b0b87 the test command failed after 293 s. Under ``make -j4``
+the top's make started one sub-make for each of the partition's four view
+files, and two of them wrote the same partial Liberty file (``error
+renaming "build/pca_channel/views/pca_channel_fast.lib.partial": no such
+file or directory``). One sub-make now writes all of a block's views
+(commit 4f4c8f6), and the test command passed from clean clones of 4f4c8f6
+in 8 min 10 s and of 822090c, with the fixed stage environment and the
+late-tail bench case, in 6 min 34 s.
 
 Gate simulation, ``signoff run ... --only gatesim`` at both levels on commit
 89b4765: every bench run passed on the synthesized netlist from three random
