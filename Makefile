@@ -295,6 +295,8 @@ include flow/mk/hier_checks.mk
 
 include flow/mk/layout_checks.mk
 
+include flow/mk/docs.mk
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
@@ -312,12 +314,12 @@ signoff-faults:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The bench, its design description, the lock and the mutants at both
-# levels; both levels through global placement with every flow check, the
+# The bench, its design description, the lock, the mutants and coverage at
+# both levels; both levels through global placement with every flow check, the
 # target check and sign-off's early run on the placed databases. Each
 # sign-off run has a folder of its own, because a run empties it first.
 ci-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out build/signoff/ci_$*
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_$*
 
 ci-partition:
 	$(MAKE) LEVEL=pca_channel place check-sdc check-targets check-targets-faults check-faults scan-shift early

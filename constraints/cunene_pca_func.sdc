@@ -102,10 +102,12 @@ set_output_delay {*}$link_outside -min 0.0 $link_scan_out
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
-# Each reset pin is asserted with no relation to any clock and released
-# through a two-flop synchronizer in its own domain. The bound replaces the
-# clocked check and keeps the pin's wire to its synchronizer short. Removal is
-# not checked, because the synchronizer takes the release.
+# Each reset pin is asserted and released with no relation to any clock and
+# reaches only the two-flop synchronizer of its own domain while test_mode
+# holds the bypass off, so no clocked check applies to it. The bound keeps the pin's wire to its synchronizer
+# short, and removal is not checked, because the synchronizer takes the
+# release. Every flop behind a synchronizer, in the partitions too, gets
+# clocked recovery and removal checks.
 set_max_delay 3.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_link_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_link_n}]
 

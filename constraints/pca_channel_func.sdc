@@ -60,11 +60,8 @@ set_output_delay {*}$outside -min 0.0 [get_ports {line_* sts_*}]
 # ----------------------------------------------------------------------------
 # Reset
 # ----------------------------------------------------------------------------
-# rst_core_n goes to the flops' asynchronous resets. It is released by the
-# top's synchronizer on clk_core, so its recovery gets a bound on the wire and
-# buffer delay instead of a clocked check: the period less the 3.5 ns that
-# the top keeps for its side of the boundary.
-set_max_delay 4.0 -ignore_clock_latency -from [get_ports rst_core_n]
-
-# Assertion is asynchronous by design, so removal is not checked.
-set_false_path -hold -from [get_ports rst_core_n]
+# rst_core_n drives the flops' asynchronous resets, and its release comes from
+# the top's synchronizer on clk_core. Recovery and removal are therefore
+# clocked checks, with the budget of the other north inputs.
+set_input_delay  {*}$outside -max 3.5 [get_ports rst_core_n]
+set_input_delay  {*}$outside -min 0.0 [get_ports rst_core_n]

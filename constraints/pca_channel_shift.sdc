@@ -60,11 +60,10 @@ set_output_delay {*}$outside -min 0.0 [get_ports {line_* sts_*}]
 # ----------------------------------------------------------------------------
 # Reset
 # ----------------------------------------------------------------------------
-# rst_core_n goes to the flops' asynchronous resets. It is released by the
-# top's synchronizer, or straight from the die pin while test_mode bypasses
-# it, so its recovery gets the functional mode's bound on the wire and buffer
-# delay instead of a clocked check.
+# rst_core_n drives the flops' asynchronous resets. While test_mode bypasses
+# the top's synchronizer, the release comes straight from the die pin with no
+# relation to clk_core, so no clocked check applies. The bound keeps the wire
+# and buffer delay within the functional mode's budget, and removal is not
+# checked.
 set_max_delay 4.0 -ignore_clock_latency -from [get_ports rst_core_n]
-
-# Assertion is asynchronous by design, so removal is not checked.
 set_false_path -hold -from [get_ports rst_core_n]

@@ -246,33 +246,34 @@ partition SRAMs        2 x 96,266 + 49,489 um2                                  
 partition core         (303,751 + 242,022) / 0.52                                1,049,563 um2
 partition width        2P macro 702.83 um + 176 um east column, so that the      880.32 um
                        die comes out about twice as wide as tall
-partition height       core / width in 3.78 um rows, plus one row of margin      1,239.84 um
+partition core height  core / 878.40 um of core width, in 317 rows of 3.78 um    1,198.26 um
+partition height       core height plus one row of margin north and south        1,205.82 um
 die width              4 partitions + 3 channels and 2 edge bands of 29.76 um    3,670.08 um
-top cells              synthesized with scan flops, one shared tie cell for      1,019,837 um2
-                       6.8 tied pins, plus 9% for placement repair
+top cells              synthesized with scan flops, one shared tie cell for      991,768 um2
+                       6.8 tied pins, plus 6% for placement repair
 top SRAMs              49,489 + 2 x 96,266 um2                                   242,022 um2
-north strip height     ((1,019,837 + 242,022) / 0.54 + 22,500 keep-out) / die    646.38 um
-                       width, in whole rows
+north strip height     ((991,768 + 242,022) / 0.54 + 22,500 keep-out) / die      631.26 um
+                       width, in 167 whole rows
 south and north bands  nine rows, for a pair of 10 um TopMetal2 straps 5 um      34.02 um
                        apart
-die height             34.02 + 1,239.84 + 646.38 + 34.02                          1,954.26 um
-aspect                 die width / die height                                    1.88
+die height             34.02 + 1,205.82 + 631.26 + 34.02                          1,905.12 um
+aspect                 die width / die height                                    1.93
 =====================  ========================================================  ==============
 
-The partition core at exactly 52% would be 1,049,563 um2, 3% less than the
-1,082,435 um2 built, whose height was set from the trial netlist. Its placed
-utilization is 50.4%, within the 2 points that the target check allows, so
-the partition outline stands. After the clock tree, hold repair and the ECO
-the routed partition holds 54.3% (sign-off's figure, run P11). The top's
-strip is derived from the netlist by the floorplan script, and its placed
-utilization is 52.5% (run T12). The edge bands and channels are 29.76 um, one
-TopMetal1 strap pitch of the top grid, so that every band and channel carries
-a strap pair. The top holds about 29,500 cells of its own against the
-estimate of 12,000, mostly the merge's four line buffers and its result
-queues of 16 beats, so its strip is 646 um high where the estimate gave
-250 um, and the die is 1.88 times as wide as tall. Every flop of the kit has
-a reset pin, so a flop without a reset gets a tie cell; placement shares one
-tie cell among at most 8 tied pins within 60 um.
+The sign-off configuration holds each level's area to this outline, at most
+1,061,600 um2 for the partition and 6,992,000 um2 for the die. The repair
+allowance of the top is the 6.0% that placement added in run T15, where the
+9% of the first placed run had left the strip 15 um higher than needed. The
+partition's nine rows come from the input band and the accumulate band,
+which were 34% and 31% full in run P16 against 44% in the detector band.
+Placed utilization must lie within one point of the target (target check).
+The edge bands and channels are 29.76 um, one TopMetal1 strap pitch of the
+top grid, so that every band and channel carries a strap pair. The top
+holds about 29,500 cells of its own against the estimate of 12,000, mostly
+the merge's four line buffers and its result queues of 16 beats, so its
+strip is 631 um high where the estimate gave 250 um. Every flop of the kit
+has a reset pin, so a flop without a reset gets a tie cell; placement shares
+one tie cell among at most 8 tied pins within 60 um.
 
 7.2 Partition
 -------------
@@ -294,8 +295,8 @@ The bands are sized for that, as listed below.
 Band                Height       Units
 ==================  ===========  ==================================================
 detector (north)    426 um       ``u_detect``, ``u_config``, boundary registers
-accumulate          150 um       ``u_accum``, capture flops of both accumulators
-input (south)       263 um       ``u_input``, ``u_correct``, gain capture flops
+accumulate          131 um       ``u_accum``, capture flops of both accumulators
+input (south)       248 um       ``u_input``, ``u_correct``, gain capture flops
 ==================  ===========  ==================================================
 
 The input band's units need about 163,000 um2 of cells with their placement
@@ -354,9 +355,13 @@ threshold in every channel, and ``link_tx_tready`` held high.
 Both levels build their trees from a trunk of their own, and the tree builder
 only grows the trees below it. Leaves drive at most 8 sinks, the Liberty
 fanout limit. SRAM clock pins are taken off the clock before the trees are
-built and hung on the nearest leaf that drives registers, because the tree
-builder otherwise gives macros a tree of their own that runs well ahead of the
-registers. The limits are 5.1 ns of insertion delay and 0.8 ns of skew in each
+built and hung on a leaf that drives registers, because the tree builder
+otherwise gives macros a tree of their own that runs well ahead of the
+registers. A leaf within 60 um that has room under the fanout limit takes the
+pin. Otherwise the macro gets a leaf of its own beside its pins, a copy of
+the nearest leaf buffer on the same parent net, so that it keeps the leaves'
+depth. The nearest leaf with room had left macros on clock wires of up to
+390 um in the partition and 930 um at the top. The limits are 5.1 ns of insertion delay and 0.8 ns of skew in each
 domain across the hierarchy, at the slow corner.
 
 In a partition, Metal1 to Metal4 are blocked over the two accumulator macros,
@@ -392,26 +397,35 @@ arrive from 2.22 to 2.87 ns, so the skew across the hierarchy was 0.937 ns.
 The top's ECO therefore starts with clock moves on the routed database,
 judged on its extracted wires:
 
-- A leaf buffer, clock gate or register whose branch ends after 2.92 ns
+Each clock's window is derived from the routed tree in each round. It ends
+at the latest late arrival at slow of the clock's own sinks and of the
+partitions' registers, counted as a partition clock pin's arrival plus the
+clock tree path arcs of its slow view times the late derate of 1.05. It
+starts where the early arrival, which is the late one times the 0.95 to 1.05
+ratio of the derates, lies the skew target below that end. The target is
+0.72 ns for ``clk_core``, 0.03 ns inside the 0.75 ns that the design keeps
+against the specification's 0.8 ns, and 0.55 ns for ``clk_link``, about the
+span that its port registers were timed with. The moves are these:
+
+- A leaf buffer, clock gate or register whose branch ends after the window
   moves to the net of another clock buffer of its own gated group within
-  250 um, chosen to end as close below 2.92 ns as the nets allow with none
-  of its sinks before 2.35 ns. Where the only nets in reach are too early, a
-  chain of delay buffers at the pin (0.15 ns each) makes up the difference.
+  250 um, chosen to end as close below the window's end as the nets allow
+  with none of its sinks before the window's start. Where the only nets in
+  reach are too early, a chain of delay buffers at the pin (0.15 ns each)
+  makes up the difference.
 - A clock pin over 0.17 ns of slew at slow, which is about the sign-off limit
   of 0.15 ns at typical, moves the same way to a nearer net, or the pins of
   one net share a repeater halfway along its wire.
 - A clock buffer over the fanout limit of 8 gets a twin on its input, which
   takes the far half of its loads.
-- A partition whose registers start before 2.35 ns, counted as its clock
-  pin's arrival plus the clock tree path arcs of its slow view, gets delay
-  buffers in front of its clock pin, on the trunk rule, to half a buffer
-  inside the window, as long as its latest register stays inside too.
+- A partition whose registers start before the window gets delay buffers in
+  front of its clock pin, on the trunk rule, to half a buffer inside the
+  window, as long as its latest register stays inside too.
 
-The window of 2.35 to 2.92 ns holds the die's skew near 0.7 ns and leaves
-0.1 ns for the repair that follows. ``clk_link`` is the top's alone and
-reaches both ends of the strip, the inbound FIFO in the west and the event
-FIFO's read side in the east, so its window is 1.75 to 2.30 ns and the
-inbound FIFO's gates wait behind delay buffers. The top runs two rounds of
+A window of fixed times (2.35 to 2.92 ns) held the skew at 0.725 ns in run
+T13, but gave 0.790 ns in run T15 once the tree had moved. ``clk_link`` is
+the top's alone and reaches both ends of the strip, the inbound FIFO in the
+west and the event FIFO's read side in the east. The top runs two rounds of
 clock moves and repair, the second on the first one's extracted wires,
 because a moved leaf that had hung on a long wire lands up to 0.3 ns
 earlier than the first round's estimate.

@@ -15,16 +15,16 @@ cunene_pca,synth_cells,29510
 cunene_pca,timed_endpoints,46241
 cunene_pca,wire_length_um,4.14047e+06
 pca_channel,bench_sample_cycles,256
-pca_channel,cell_area_um2,345621
-pca_channel,core_area_um2,1.08243e+06
-pca_channel,die_area_um2,1.09146e+06
-pca_channel,excepted_endpoints,5096
-pca_channel,exceptions,8
-pca_channel,hold_slack_ns,0.02089
+pca_channel,cell_area_um2,345375
+pca_channel,core_area_um2,1.05255e+06
+pca_channel,die_area_um2,1.06151e+06
+pca_channel,excepted_endpoints,2534
+pca_channel,exceptions,6
+pca_channel,hold_slack_ns,0.020984
 pca_channel,max_delays_ns,4
 pca_channel,period_ns,7.518
-pca_channel,power_mw,42.3534
-pca_channel,setup_slack_ns,0.121273
+pca_channel,power_mw,42.0497
+pca_channel,setup_slack_ns,0.170931
 pca_channel,synth_cells,16237
-pca_channel,timed_endpoints,13862
-pca_channel,wire_length_um,1.15e+06
+pca_channel,timed_endpoints,13848
+pca_channel,wire_length_um,1.10477e+06

@@ -3,7 +3,8 @@
 kind = "block"
 kit  = "ihp-sg13g2"
 
-# planned 12,000 cells of the top's own; the ceiling is twice that
+# planned 12,000 cells of the top's own, 29,500 at RTL freeze; sign-off
+# bars synthesized cells at 1.5 times this setting, 36,000
 cells = 24000
 
 # 2% per rail at 1.25 times peak power is 1.6% at peak power,
@@ -89,3 +90,16 @@ max    = 256
 figure = "ksamples_per_s"
 value  = "1000000 / (period_clk_core_ns * bench_sample_cycles)"
 min    = 519.5
+
+# ----------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------
+
+# four partitions at 52% in a row with 29.76 um channels and edge
+# bands (3,670.08 um wide); north strip at 54% of the frozen top's
+# placed cells and SRAMs (1,233,620 um2) plus the 150 x 150 um
+# keep-out, in 167 rows; 34.02 um bands north and south;
+# 3,670.08 x 1,905.12 um
+[[goal]]
+figure = "die_area_um2"
+max    = 6992000

@@ -3,8 +3,9 @@
 kind = "block"
 kit  = "ihp-sg13g2"
 
-# planned 17,000 cells; the ceiling is twice that
-cells = 34000
+# planned 17,000 cells; sign-off bars synthesized cells at 1.5 times
+# this setting, so 22,700 puts the ceiling at 34,050, twice the plan
+cells = 22700
 
 # 2% per rail at 1.25 times peak power is 1.6% at peak power,
 # shared as 0.6% inside the partition and 1.0% in the top
@@ -29,3 +30,14 @@ name           = "clk_core"
 modes          = ["shift"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 0.23]
+
+# ----------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------
+
+# 52% utilization of the frozen RTL's placed cells and SRAMs
+# (545,773 um2) on the 880.32 um wide outline: 317 rows of core,
+# 880.32 x 1,205.82 um
+[[goal]]
+figure = "die_area_um2"
+max    = 1061600

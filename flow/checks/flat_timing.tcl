@@ -304,6 +304,121 @@ foreach {check side} {setup max hold min} {
 }
 
 # ----------------------------------------------------------------------------
+# Reset recovery and removal
+# ----------------------------------------------------------------------------
+# Every flop's asynchronous reset is released by a synchronizer in its own
+# domain, so recovery and removal are clocked checks on every reset pin,
+# across the partition edge too. Only the synchronizers' own reset pins come
+# straight from the die pins, with the SDC's bound in place of recovery and
+# no removal. A reset pin with no check, or any other pin without removal,
+# fails.
+proc reset_pins {} {
+  return [get_pins -quiet -hierarchical */RESET_B]
+}
+
+# A reset pin tied inactive (a flop without a reset, or a lockup latch) has
+# nothing to check.
+proc is_tied {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net]} {
+    return 0
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    if {[string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# get_property gives user units (ns), the reports here take seconds.
+proc pin_slack {pin side} {
+  set slack [get_property $pin slack_$side]
+  if {![string is double -strict $slack] || abs($slack) > 1e6} {
+    return {}
+  }
+  return [sta::time_ui_sta $slack]
+}
+
+line
+if {$mode ne "func"} {
+  line "Reset recovery and removal: measured in the functional mode only"
+} else {
+  set groups [dict create]
+  set unchecked {}
+  set port_released {}
+  set tied 0
+  foreach pin [reset_pins] {
+    set name [get_full_name $pin]
+    set recovery [pin_slack $pin max]
+    set removal  [pin_slack $pin min]
+    if {$recovery eq {} && [is_tied $pin]} {
+      incr tied
+      continue
+    }
+    if {$recovery eq {}} {
+      lappend unchecked $name
+      continue
+    }
+    if {$removal eq {}} {
+      set path [lindex [find_timing_paths -to $pin -path_delay max] 0]
+      if {[llength $path] && [get_property [get_property $path startpoint] direction] eq "input"} {
+        lappend port_released $name
+      } else {
+        lappend unchecked $name
+      }
+      continue
+    }
+    set group [owner $name]
+    if {![dict exists $groups $group]} {
+      dict set groups $group [dict create count 0 recovery {1e9 {}} removal {1e9 {}}]
+    }
+    set entry [dict get $groups $group]
+    dict incr entry count
+    if {$recovery < [lindex [dict get $entry recovery] 0]} {
+      dict set entry recovery [list $recovery $name]
+    }
+    if {$removal < [lindex [dict get $entry removal] 0]} {
+      dict set entry removal [list $removal $name]
+    }
+    dict set groups $group $entry
+  }
+
+  line "Reset recovery and removal, worst reset pin of each instance:"
+  line [format "  %-8s  %6s  %9s  %9s  %s" instance pins recovery removal "startpoint -> worst recovery pin; worst removal pin"]
+  if {![dict size $groups]} {
+    miss "no reset pin with a clocked recovery and removal check"
+  }
+  foreach group [lsort [dict keys $groups]] {
+    set entry [dict get $groups $group]
+    lassign [dict get $entry recovery] recovery recovery_pin
+    lassign [dict get $entry removal] removal removal_pin
+    set path [lindex [find_timing_paths -to [get_pins $recovery_pin] -path_delay max] 0]
+    set start [get_full_name [get_property $path startpoint]]
+    line [format "  %-8s  %6d  %9s  %9s  %s -> %s; %s" $group [dict get $entry count] \
+      [ns $recovery] [ns $removal] $start $recovery_pin $removal_pin]
+    if {$recovery < 0} {
+      miss "reset recovery [ns $recovery] ns at $recovery_pin"
+    }
+    if {$removal < 0} {
+      miss "reset removal [ns $removal] ns at $removal_pin"
+    }
+  }
+  line "  tied inactive: $tied"
+  line "  released from a die pin, with the SDC's bound and no removal: [llength $port_released]"
+  foreach name $port_released {
+    line "    $name"
+  }
+  if {[llength $unchecked]} {
+    line "  without a clocked check: [llength $unchecked]"
+    foreach name [lrange $unchecked 0 19] {
+      line "    $name"
+    }
+    miss "[llength $unchecked] reset pins without recovery or removal"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Paths across block boundaries
 # ----------------------------------------------------------------------------
 # A clock pin among them adds no data path, since -through lists are ORed.

@@ -5,12 +5,12 @@
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-# A placed trial must lie within 2 points of its utilization target. The band
-# allows for the repair buffers that placement adds to a netlist whose outline
-# was sized at the target. A figure outside it means that the outline no
-# longer fits the netlist.
+# A placed trial must lie within 1 point of its utilization target, which
+# allows for the repair buffers that placement adds to a netlist whose
+# outline was sized at the target. A figure outside it means that the
+# outline no longer fits the netlist.
 set utilization_target   [dict create pca_channel 52.0 cunene_pca 54.0]
-set utilization_band     2.0
+set utilization_band     1.0
 
 # The band under the partitions is held to the nine rows that its pair of
 # 10 um supply straps needs, and the top's SRAMs to a halo below the strip's

@@ -51,13 +51,14 @@ set channel_width      29.76
 set edge_band_height   34.02
 
 # An empty strip height is derived from the netlist at the top's utilization,
-# with the cell area that placement repair adds (9.3% in the first placed
-# run) and one tie cell for every 6.8 tied pins, as placement shares them at
-# a span of 60 um, so that the placed strip lands on the target.
+# with the cell area that placement repair adds and one tie cell for every
+# 6.8 tied pins, as placement shares them at a span of 60 um, so that the
+# placed strip lands on the target. Repair added 6.0% in run T15 (991,598 um2
+# placed against 935,630 synthesized), which gives 167 rows.
 set strip_height       {}
 set strip_height_min   200.0
 set strip_utilization  0.54
-set repair_allowance   0.09
+set repair_allowance   0.06
 set tie_pins_per_cell  6.8
 
 set keepout_size       150.0
@@ -211,17 +212,20 @@ set slew_buffer          sg13g2_buf_4
 # moved leaves ran up to 0.3 ns earlier than estimated (run T7).
 set eco_rounds           2
 
-# The top's own sinks and the partitions' registers are held between 2.35
-# and 2.92 ns of clk_core at slow on the routed wires, which leaves 0.1 ns
-# against the specification's 0.8 ns of skew for the ECO's later changes
-# (0.04 ns in the first trial). The partitions get delay buffers at their
-# clock pins where their registers start earlier, since the tree's balance
-# brought them to 2.10 ns in run T12 (skew 0.879 ns). clk_link is the top's alone, with the inbound FIFO at the
-# west end of the strip and the event FIFO's read side at the east end. Its
-# sinks are held between 1.75 and 2.30 ns, 0.72 ns apart once the early
-# derate and corner are taken (0.905 of the late arrival here); 1.45 to 2.15
-# ns left the event FIFO's SRAM clock and read pointers outside (run T8).
-set eco_clock_window     {clk_core {2.35 2.92} clk_link {1.75 2.30}}
+# Each clock's sinks, the partitions' registers included, are held in a
+# window of late arrivals at slow that ends at the latest of them and starts
+# where an early arrival lies the skew target below that end. The early
+# arrival is the late one times the ratio of the SDC's derates, which the ECO
+# checks against the routed tree. The clk_core target stays 0.03 ns inside
+# 0.75 ns, for the later rounds and the final routing, which took 0.04 ns in
+# the first trial. clk_link keeps about the span of its earlier fixed window,
+# which its port registers were timed with (runs T8 to T15). A window of fixed
+# times (2.35 to 2.92 ns) left 0.790 ns of clk_core skew once the tree moved
+# (run T15). The partitions get delay buffers at their clock pins where their
+# registers, from the pin's arrival and the slow view's latencies, start
+# before the window.
+set eco_clock_skew       {clk_core 0.72 clk_link 0.55}
+set eco_clock_derate     {0.95 1.05}
 
 # Sign-off holds clock pins to 0.15 ns of slew at typical, which is 0.18 to
 # 0.20 ns at slow here. A branch moves only to a driver within reach (um).

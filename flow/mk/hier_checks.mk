@@ -94,7 +94,8 @@ check-clock-tree: $(foreach corner,$(FLAT_CORNERS),$(HIER_REPORTS)/clock_tree_$(
 # Each fault adds a fragment from tests/cases to the functional constraints
 # at the slow corner, and its session must fail for the reason named after
 # the colon.
-FLAT_FAULTS  := unmatched_name:SDC unclocked_leaf:check_setup setup_uncertainty:setup hold_uncertainty:hold
+FLAT_FAULTS  := unmatched_name:SDC unclocked_leaf:check_setup setup_uncertainty:setup hold_uncertainty:hold \
+                reset_removal:reset
 CLOCK_FAULTS := late_leaf:insertion
 
 # fault_runs: check, script report name, faults
@@ -125,16 +126,40 @@ check-clock-tree-faults: $(call flat_inputs,slow)
 # Hand-off set
 # ----------------------------------------------------------------------------
 # GDS, LEF, Liberty at every corner, netlist, SPEF at every corner, the SDC
-# of every mode and the scan chains, all from the final database.
-HANDOFF_ABS := $(abspath $(HANDOFF_DIR))
-HANDOFF_SET := $(HANDOFF_ABS)/$(LEVEL).gds $(HANDOFF_ABS)/$(LEVEL).v $(HANDOFF_ABS)/$(LEVEL).chains \
+# of every mode, the scan chains with their description and the
+# electromigration table, all from the final database and its checks. The
+# level that holds the partitions adds the IR drop report of the die and its
+# drop map. handoff-all writes both levels and the manifest of the set.
+.PHONY: handoff-all
+
+HANDOFF_ROOT   := build/handoff
+HANDOFF_LEVELS := pca_channel cunene_pca
+HANDOFF_ABS    := $(abspath $(HANDOFF_DIR))
+HANDOFF_SET    := $(HANDOFF_ABS)/$(LEVEL).gds $(HANDOFF_ABS)/$(LEVEL).v $(HANDOFF_ABS)/$(LEVEL).chains \
   $(foreach corner,$(CORNERS),$(HANDOFF_ABS)/$(LEVEL)_$(corner).spef) \
-  $(foreach mode,$(MODES),$(HANDOFF_ABS)/$(LEVEL)_$(mode).sdc)
+  $(foreach mode,$(MODES),$(HANDOFF_ABS)/$(LEVEL)_$(mode).sdc) \
+  $(HANDOFF_ABS)/$(LEVEL)_scan.txt $(HANDOFF_ABS)/$(LEVEL)_em.txt \
+  $(if $(BLOCKS),$(HANDOFF_ABS)/$(LEVEL)_ir.txt $(HANDOFF_ABS)/$(LEVEL)_ir_drop.png)
+
+# The sign-off runs that a level's reports rest on, and the flat IR run for
+# the level that holds the partitions
+HANDOFF_RUNS := build/signoff/$(LEVEL) $(if $(BLOCKS),$(foreach block,$(BLOCKS),build/signoff/$(block)) $(FLAT_IR_DIR))
 
 handoff: handoff-views $(HANDOFF_SET)
 	@mkdir -p $(HIER_LOGS)
 	HANDOFF_STEP=check HANDOFF_DIR=$(HANDOFF_ABS) \
 	  $(OPENROAD) -log $(HIER_LOGS)/handoff_check.log flow/scripts/handoff.tcl
+	HANDOFF_ROOT=$(HANDOFF_ROOT) HANDOFF_RUNS="$(HANDOFF_RUNS)" \
+	  python3 flow/scripts/handoff_manifest.py $(HANDOFF_ABS)/manifest.txt $(LEVEL)
+
+# The partition goes first, because the top's chains and IR report read its
+# hand-off files.
+handoff-all:
+	$(MAKE) LEVEL=pca_channel VIEW_SOURCE=6_final handoff
+	$(MAKE) LEVEL=cunene_pca VIEW_SOURCE=6_final handoff
+	HANDOFF_ROOT=$(HANDOFF_ROOT) \
+	  HANDOFF_RUNS="$(foreach level,$(HANDOFF_LEVELS),build/signoff/$(level)) $(FLAT_IR_DIR)" \
+	  python3 flow/scripts/handoff_manifest.py $(HANDOFF_ROOT)/manifest.txt $(HANDOFF_LEVELS)
 
 $(HANDOFF_ABS):
 	mkdir -p $@
@@ -165,16 +190,71 @@ $(HANDOFF_ABS)/$(LEVEL)_%.spef: $(FINAL_DB) flow/scripts/handoff.tcl | $(HANDOFF
 
 # The flow writes no chain description, so it is traced from the final
 # database. A block's chains count into the level's own.
+block_chains := $(foreach block,$(BLOCKS),$(block) $(abspath build/handoff/$(block)/$(block).chains))
+
 $(HANDOFF_ABS)/$(LEVEL).chains: $(FINAL_DB) flow/scripts/handoff.tcl \
     $(foreach block,$(BLOCKS),$(abspath build/handoff/$(block)/$(block).chains)) | $(HANDOFF_ABS)
 	@mkdir -p $(HIER_LOGS)
-	HANDOFF_STEP=chains HANDOFF_DIR=$(HANDOFF_ABS) \
-	  HANDOFF_BLOCK_CHAINS="$(foreach block,$(BLOCKS),$(block) $(abspath build/handoff/$(block)/$(block).chains))" \
+	HANDOFF_STEP=chains HANDOFF_DIR=$(HANDOFF_ABS) HANDOFF_BLOCK_CHAINS="$(block_chains)" \
 	  $(OPENROAD) -log $(HIER_LOGS)/handoff_chains.log flow/scripts/handoff.tcl
 
+# ----------------------------------------------------------------------------
+# Hand-off reports
+# ----------------------------------------------------------------------------
+# The reports are taken from the checks and runs as they stand, named by
+# their absolute path, so that the hand-off never starts a check. A missing
+# one fails here, and each script fails on one that belongs to another
+# database.
+HANDOFF_FLAT := $(abspath $(addprefix $(FLAT_IR_DIR)/,logs/flat_ir.log logs/flat_die.log stamps/flat_die \
+  flat_ir_VDD.csv flat_ir_VSS.csv))
+HANDOFF_TOP_RUN := $(abspath $(addprefix $(TOP_POWER_RUN)/,report.json \
+  $(foreach rail,VDD VSS,ir/$(rail).current.csv ir/$(rail).tcl ir/$(rail).log)))
+HANDOFF_REPORTS := $(abspath $(BUILD_DIR)/reports/em.txt) \
+  $(foreach block,$(BLOCKS),$(abspath build/handoff/$(block)/$(block)_scan.txt build/handoff/$(block)/$(block).lef)) \
+  $(if $(BLOCKS),$(HANDOFF_FLAT) $(HANDOFF_TOP_RUN) $(abspath $(CHANNEL_POWER_RUN)/report.json))
+
+$(sort $(HANDOFF_REPORTS)):
+	@echo "handoff: $@ does not exist"; exit 1
+
+$(HANDOFF_ABS)/$(LEVEL)_scan.txt: $(HANDOFF_ABS)/$(LEVEL).chains $(FINAL_DB) flow/scripts/handoff.tcl \
+    $(foreach mode,$(MODES),constraints/$(LEVEL)_$(mode).sdc) \
+    $(foreach block,$(BLOCKS),$(abspath build/handoff/$(block)/$(block)_scan.txt)) | $(HANDOFF_ABS)
+	@mkdir -p $(HIER_LOGS)
+	HANDOFF_STEP=scan HANDOFF_DIR=$(HANDOFF_ABS) HANDOFF_BLOCK_CHAINS="$(block_chains)" \
+	  $(OPENROAD) -log $(HIER_LOGS)/handoff_scan.log flow/scripts/handoff.tcl
+
+$(HANDOFF_ABS)/$(LEVEL)_em.txt: $(abspath $(BUILD_DIR)/reports/em.txt) $(FINAL_DB) flow/scripts/handoff_em.py \
+    | $(HANDOFF_ABS)
+	EM_SOURCE=$(BUILD_DIR)/reports/em.txt EM_DB=$(BUILD_DIR)/6_final.odb EM_TABLE=$@ \
+	  python3 flow/scripts/handoff_em.py
+
+# The die's size comes from the level's hand-off abstract, so the views go
+# first.
+ifneq ($(BLOCKS),)
+$(HANDOFF_ABS)/$(LEVEL)_ir.txt $(HANDOFF_ABS)/$(LEVEL)_ir_drop.png &: $(HANDOFF_FLAT) $(HANDOFF_TOP_RUN) \
+    $(abspath $(CHANNEL_POWER_RUN)/report.json) $(FINAL_DB) flow/scripts/handoff_ir.py \
+    signoff/$(LEVEL).power.toml $(foreach level,$(LEVEL) $(BLOCKS),signoff/$(level).limits.toml) \
+    | $(HANDOFF_ABS) handoff-views
+	@mkdir -p $(HIER_LOGS)
+	LEVEL=$(LEVEL) IR_BLOCK=$(firstword $(BLOCKS)) FLAT_IR_DIR=$(FLAT_IR_DIR) \
+	  IR_REPORT=$(HANDOFF_ABS)/$(LEVEL)_ir.txt IR_PICTURE=$(HANDOFF_ABS)/$(LEVEL)_ir_drop.png \
+	  IR_TOP_LEF=$(HANDOFF_ABS)/$(LEVEL).lef IR_BLOCK_LEF=build/handoff/$(firstword $(BLOCKS))/$(firstword $(BLOCKS)).lef \
+	  IR_TOP_RUN=$(TOP_POWER_RUN) IR_BLOCK_RUN=$(CHANNEL_POWER_RUN) IR_TOP_DB=$(TOP_DB) IR_BLOCK_DB=$(CHANNEL_DB) \
+	  klayout -zz -r flow/scripts/handoff_ir.py > $(HIER_LOGS)/handoff_ir.log 2>&1 \
+	  || { tail -5 $(HIER_LOGS)/handoff_ir.log; exit 1; }
+	@grep '^PASS\|^FAIL' $(HIER_LOGS)/handoff_ir.log || true
+endif
+
+# ----------------------------------------------------------------------------
+# Hand-off faults
+# ----------------------------------------------------------------------------
 # The set check must fail on a copy without the fast SPEF, on one whose LEF
-# has another size, and on views stamped from the placed database.
-HANDOFF_FAULTS := missing_corner:missing lef_size:SIZE stale_views:stamp
+# has another size, on views stamped from the placed database, on a scan
+# description without its last chain and on an electromigration table
+# without its Metal1 row. At the level that holds the partitions it must
+# also fail without the IR report and on one that lost a tap.
+HANDOFF_FAULTS := missing_corner:missing lef_size:SIZE stale_views:stamp scan_chain:lists em_layer:Metal1 \
+  $(if $(BLOCKS),missing_ir:_ir.txt.is.missing tap_lost:taps.on.VSS)
 
 check-handoff-faults:
 	@test -f $(HANDOFF_ABS)/handoff_check.txt || { echo "$@: run make handoff first"; exit 1; }
@@ -190,6 +270,14 @@ check-handoff-faults:
 	      sed 's/^\( *SIZE\) [0-9.]* BY/\1 100.00 BY/' $(HANDOFF_ABS)/$(LEVEL).lef > $$out/$(LEVEL).lef ;; \
 	    stale_views) stamp=$$out/views.stamp; \
 	      sed 's#6_final\.odb#5_place.odb#' $(STAMP_DIR)/views > $$stamp ;; \
+	    scan_chain) rm $$out/$(LEVEL)_scan.txt; \
+	      last=$$(grep -c '^chain ' $(HANDOFF_ABS)/$(LEVEL).chains); \
+	      grep -v "^$$((last - 1)) *scan_in" $(HANDOFF_ABS)/$(LEVEL)_scan.txt > $$out/$(LEVEL)_scan.txt ;; \
+	    em_layer) rm $$out/$(LEVEL)_em.txt; \
+	      grep -v '^Metal1 ' $(HANDOFF_ABS)/$(LEVEL)_em.txt > $$out/$(LEVEL)_em.txt ;; \
+	    missing_ir) rm $$out/$(LEVEL)_ir.txt ;; \
+	    tap_lost) rm $$out/$(LEVEL)_ir.txt; \
+	      grep -v '^VSS *north *W/2 ' $(HANDOFF_ABS)/$(LEVEL)_ir.txt > $$out/$(LEVEL)_ir.txt ;; \
 	  esac; \
 	  if HANDOFF_STEP=check HANDOFF_DIR=$(HANDOFF_ABS) HANDOFF_CHECK_DIR=$$out HANDOFF_VIEWS_STAMP=$$stamp \
 	      $(OPENROAD) -log $$out/check.log flow/scripts/handoff.tcl > /dev/null 2>&1; then \

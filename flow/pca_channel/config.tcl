@@ -31,13 +31,14 @@ set abc_script       "+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c"
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The core holds the placed cells (319,596 um2 with scan and repair
-# buffers) and the three SRAMs (242,022 um2) at 52%, 1,080,000 um2. The
-# width is the 2P macro (702.83 um) and a 176 um east column of logic and
-# channel, chosen so that the die comes out about twice as wide as tall. The
-# margin keeps the rails and their vias inside the outline.
+# The core holds the frozen netlist's placed cells (303,751 um2 with scan,
+# ties and repair buffers) and the three SRAMs (242,022 um2) at 52%. The width
+# is the 2P macro (702.83 um) and a 176 um east column of logic and channel,
+# so that the die comes out about twice as wide as tall, and 317 rows of
+# core give the height. The margin keeps the rails and their vias inside the
+# outline.
 #                          x         y
-set die_size             {880.32   1239.84}
+set die_size             {880.32   1205.82}
 set core_margin          {0.96     3.78}
 set macro_halo           {10.08    7.56}
 set macro_orients        {*acc_lo* R0 *acc_hi* MX *gain* MX}
@@ -46,9 +47,11 @@ set macro_orients        {*acc_lo* R0 *acc_hi* MX *gain* MX}
 # the detector band in the north. The input band holds the input and
 # correction units; at 180 um their cells spilled into the other bands, and
 # the nets back to them crossed over the macros, where Metal1 to Metal4 are
-# blocked.
-set input_band_height      260.0
-set accumulate_band_height 150.0
+# blocked. The nine rows that the 52% outline takes off come from the input
+# and accumulate bands, which were 34% and 31% full in run P16 against 44%
+# in the detector band.
+set input_band_height      245.0
+set accumulate_band_height 131.0
 
 set signal_layers        {Metal2 Metal4}
 set pin_size             {0.24 0.72}

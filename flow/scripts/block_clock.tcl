@@ -28,27 +28,6 @@ set report {}
 # ----------------------------------------------------------------------------
 # Block insertion
 # ----------------------------------------------------------------------------
-# A block's registers arrive at its clock pin's arrival plus its own
-# insertion, from the earliest to the latest sink of its slow view.
-proc block_clock_range {lib_file pin} {
-  set channel [open $lib_file]
-  set text [read $channel]
-  close $channel
-  set start [string first "pin(\"$pin\")" $text]
-  if {$start < 0} {
-    utl::error FLW 150 "no pin $pin in $lib_file"
-  }
-  set values {}
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    set at [string first "timing_type : $type" $text $start]
-    if {$at < 0 || ![regexp -start $at {cell_rise\(scalar\) \{\s*values\("([0-9.eE+-]+)"\)} $text -> value]} {
-      utl::error FLW 150 "no $type arc on $pin in $lib_file"
-    }
-    lappend values $value
-  }
-  return $values
-}
-
 # Delay of one delay buffer, from the chains that the tree's balance put in
 set steps {}
 foreach inst [$block getInsts] {
@@ -79,12 +58,20 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # A clock pin whose registers start before its port's window gets delay
 # buffers in front of it on the trunk rule, to half a step inside the
-# window, as long as its latest register stays inside too.
+# window, as long as its latest register stays inside too. The window is the
+# one that the clock moves of this round derived. The view's latencies carry
+# no derate, so the late derate is applied here.
 start_eco_routing
 set masters [instance_masters]
 set touched_nets {}
 
-dict for {port window} $eco_clock_window {
+set channel [open $report_dir/${target}_window.txt]
+set windows [read $channel]
+close $channel
+lassign $eco_clock_derate early_derate late_derate
+
+dict for {port window} $windows {
+  if {![dict exists $eco_clock_skew $port]} continue
   lassign $window window_early window_late
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -95,8 +82,8 @@ dict for {port window} $eco_clock_window {
     lassign [block_clock_range build/$master/views/${master}_slow.lib $port] min_latency max_latency
     set name "[$inst getName]/$port"
     set arrival [pin_arrival $name]
-    set low [expr {$arrival + $min_latency}]
-    set high [expr {$arrival + $max_latency}]
+    set low [expr {$arrival + $late_derate * $min_latency}]
+    set high [expr {$arrival + $late_derate * $max_latency}]
     set count 0
     if {$low < $window_early} {
       set count [expr {int(ceil(($window_early + $delay_step / 2.0 - $low) / $delay_step))}]

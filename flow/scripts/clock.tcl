@@ -72,10 +72,14 @@ proc pin_centre {iterm} {
 }
 
 # Each macro pin joins the nearest leaf of the free-running tree that drives
-# registers alone and still has room under the fanout limit. With bands, the
-# leaf must lie in the band that the pin faces, because the nearest leaf can
-# be on the far side of the macro.
-proc attach_macro_clock_pins {port iterms fanout_limit {bands 0}} {
+# registers alone, if that leaf lies within reach (um) and has room under the
+# fanout limit. With bands, the leaf must lie in the band that the pin faces,
+# because the nearest leaf can be on the far side of the macro. Otherwise the
+# pin gets a leaf of its own beside it, a twin of the nearest leaf's buffer on
+# the same parent net, so that it keeps the leaves' depth. Taking the nearest
+# leaf with room instead left the partition's macros on wires of up to 390 um,
+# and none at all once the accumulate band shrank to 131 um.
+proc attach_macro_clock_pins {port iterms fanout_limit reach {bands 0}} {
   set leaves {}
   foreach net [free_tree_nets $port] {
     set registers 0
@@ -96,31 +100,64 @@ proc attach_macro_clock_pins {port iterms fanout_limit {bands 0}} {
     utl::error FLW 83 "the tree under $port has no leaf that drives registers"
   }
 
+  set block [ord::get_db_block]
   set units [[ord::get_db_tech] getDbUnitsPerMicron]
   if {$bands} {
     set edges [lindex [band_edges] 1]
   }
+  set added 0
   foreach iterm $iterms {
     lassign [pin_centre $iterm] x y
-    set best {}
+    set nearest {}
+    set roomy {}
     foreach net $leaves {
-      if {[llength [loads $net]] >= $fanout_limit} continue
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} continue
       lassign [[$driver getInst] getLocation] dx dy
       if {$bands && [band_of $dy $edges] != [band_of [lindex [pin_point $iterm] 1] $edges]} continue
       set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-      if {$best eq {} || $distance < [lindex $best 0]} {
-        set best [list $distance $net]
+      if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $net]
+      }
+      if {[llength [loads $net]] >= $fanout_limit} continue
+      if {$roomy eq {} || $distance < [lindex $roomy 0]} {
+        set roomy [list $distance $net]
       }
     }
-    if {$best eq {}} {
-      utl::error FLW 84 "no leaf of $port has room for [[$iterm getInst] getName]"
+    if {$nearest eq {}} {
+      utl::error FLW 84 "no leaf of $port lies in the band of [[$iterm getInst] getName]"
     }
-    lassign $best distance net
+
+    set net {}
+    if {$roomy ne {} && [lindex $roomy 0] <= $reach * $units} {
+      set net [lindex $roomy 1]
+    } else {
+      set twin   [[[lindex $nearest 1] getFirstOutput] getInst]
+      set parent [[$twin findITerm A] getNet]
+      if {$parent ne "NULL" && [llength [loads $parent]] < $fanout_limit} {
+        set name clkbuf_macro_${port}_$added
+        incr added
+        set inst [odb::dbInst_create $block [$twin getMaster] $name]
+        lassign [pin_point $iterm] px py
+        $inst setLocation $px $py
+        $inst setPlacementStatus PLACED
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        [$inst findITerm A] connect $parent
+        [$inst findITerm X] connect $net
+        lappend leaves $net
+        utl::info FLW 86 "$name on [$parent getName] for [[$iterm getInst] getName]"
+      } elseif {$roomy ne {}} {
+        set net [lindex $roomy 1]
+      } else {
+        utl::error FLW 87 "no leaf of $port has room for [[$iterm getInst] getName]"
+      }
+    }
     $iterm connect $net
+    set driver [$net getFirstOutput]
+    lassign [[$driver getInst] getLocation] dx dy
     utl::info FLW 85 [format "%s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] \
-      [[$iterm getMTerm] getName] [$net getName] [expr {double($distance) / $units}]]
+      [[$iterm getMTerm] getName] [$net getName] [expr {double(abs($dx - $x) + abs($dy - $y)) / $units}]]
   }
 }
 
@@ -380,6 +417,28 @@ proc gated_nets {port} {
   }
   return $found
 }
+
+# A block's registers arrive at its clock pin's arrival plus its own
+# insertion, from the earliest to the latest sink of its slow view.
+proc block_clock_range {lib_file pin} {
+  set channel [open $lib_file]
+  set text [read $channel]
+  close $channel
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    utl::error FLW 150 "no pin $pin in $lib_file"
+  }
+  set values {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $type" $text $start]
+    if {$at < 0 || ![regexp -start $at {cell_rise\(scalar\) \{\s*values\("([0-9.eE+-]+)"\)} $text -> value]} {
+      utl::error FLW 150 "no $type arc on $pin in $lib_file"
+    }
+    lappend values $value
+  }
+  return $values
+}
+
 
 # ----------------------------------------------------------------------------
 # Group balance

@@ -77,7 +77,8 @@ proc read_tree {port} {
       set inst [$iterm getInst]
       set pin [get_pins [pin_name $iterm]]
       dict set ::pins [pin_name $iterm] [dict create depth $depth \
-        arrival [get_property $pin arrival_max_rise] slew [get_property $pin slew_max_rise]]
+        arrival [get_property $pin arrival_max_rise] early_arrival [get_property $pin arrival_min_rise] \
+        slew [get_property $pin slew_max_rise]]
       if {[$inst isBlock] && [[$inst getMaster] getName] in $::blocks} {
         set open 0
       } elseif {[is_clock_buffer $inst]} {
@@ -188,12 +189,21 @@ foreach port $clock_ports {
   read_tree $port
 }
 
-# Each port's window for its own sinks' arrivals: the setting, or else
-# their span now, which a move must not widen.
+# Each port's window for its sinks' late arrivals, the blocks' registers
+# included. It ends at the latest own sink or block register and starts where
+# an early arrival (the late one times the early-to-late ratio that the sinks
+# show) lies the skew target below that end. A port without a target keeps
+# its sinks' present span, which a move must not widen. The window is written
+# for the block clock step of the same round.
+if {![info exists eco_clock_skew]} {
+  set eco_clock_skew {}
+}
 set windows [dict create]
+set window_lines {}
 foreach port $clock_ports {
   set late {-1e9 {}}
   set early {1e9 {}}
+  set ratios {}
   dict for {name net} $nets {
     if {[dict get $net port] ne $port} continue
     foreach iterm [loads [$block findNet $name]] {
@@ -205,16 +215,42 @@ foreach port $clock_ports {
       if {$arrival < [lindex $early 0]} {
         set early [list $arrival [pin_name $iterm]]
       }
+      if {$arrival > 0} {
+        lappend ratios [expr {[dict get $pins [pin_name $iterm] early_arrival] / $arrival}]
+      }
     }
   }
   utl::info FLW 130 [format "%s: own sinks arrive from %.3f ns (%s) to %.3f ns (%s)" \
     $port {*}$early {*}$late]
   set window [list [lindex $early 0] [lindex $late 0]]
-  if {[info exists eco_clock_window] && [dict exists $eco_clock_window $port]} {
-    set window [dict get $eco_clock_window $port]
+
+  if {[dict exists $eco_clock_skew $port]} {
+    set ratio [lindex [lsort -real $ratios] [expr {[llength $ratios] / 2}]]
+    lassign $eco_clock_derate early_derate late_derate
+    if {abs($ratio - $early_derate / $late_derate) > 0.01} {
+      utl::error FLW 138 [format "%s: sinks show an early-to-late ratio of %.3f, the derates %.3f" \
+        $port $ratio [expr {$early_derate / $late_derate}]]
+    }
+    set end [lindex $late 0]
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {$master ni $blocks} continue
+      set iterm [$inst findITerm $port]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      lassign [block_clock_range build/$master/views/${master}_slow.lib $port] min_latency max_latency
+      set end [expr {max($end, [pin_arrival [pin_name $iterm]] + $late_derate * $max_latency)}]
+    }
+    set skew [dict get $eco_clock_skew $port]
+    set window [list [format %.3f [expr {($end - $skew) / $ratio}]] [format %.3f $end]]
+    utl::info FLW 139 [format "%s: early-to-late ratio %.3f, skew target %.2f ns, window %.3f to %.3f ns" \
+      $port $ratio $skew {*}$window]
   }
   dict set windows $port $window
+  lappend window_lines "$port $window"
 }
+set channel [open $report_dir/${target}_window.txt w]
+puts $channel [join $window_lines "\n"]
+close $channel
 
 # ----------------------------------------------------------------------------
 # Moves
@@ -322,8 +358,9 @@ set moved {}
 # to a net that brings them inside it, the ones nearest the root first. A
 # branch that starts too early may also stay on its net behind delay
 # buffers. A sink moves on its own only where its leaf found no net.
-if {[info exists eco_clock_window]} {
-  dict for {port window} $eco_clock_window {
+if {[dict size $eco_clock_skew]} {
+  dict for {port window} $windows {
+    if {![dict exists $eco_clock_skew $port]} continue
     lassign $window window_early window_late
     set candidates {}
     dict for {name net} $nets {

@@ -80,7 +80,7 @@ clock_tree_synthesis -clk_nets [join $tree_nets] \
 release_spine
 
 dict for {port iterms} $macro_clock_pins {
-  attach_macro_clock_pins $port $iterms $cts_leaf_size [expr {$clock_spine eq "bands"}]
+  attach_macro_clock_pins $port $iterms $cts_leaf_size $cts_leaf_diameter [expr {$clock_spine eq "bands"}]
 }
 
 # ----------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# handoff.tcl : hand-off parasitics and the hand-off set check
+# handoff.tcl : hand-off parasitics, chains, scan description and check
 # ----------------------------------------------------------------------------
 source flow/scripts/common.tcl
 set_thread_count $threads
@@ -149,6 +149,188 @@ if {$step eq "chains"} {
   exit
 }
 
+# ----------------------------------------------------------------------------
+# Readable scan description
+# ----------------------------------------------------------------------------
+# The order comes from the traced chains. The clock and edge of each link are
+# timed in the shift constraints, and a block's chain takes the edge that the
+# block's own description gives it at its clock pin.
+proc read_text {file} {
+  set channel [open $file r]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+# Chains of a chains file: index, length, inverted, links in order
+proc read_chains {file} {
+  set index {}
+  foreach text [split [read_text $file] \n] {
+    if {[regexp {^chain (\d+) length (\d+) inverted ([01])$} $text -> index length inverted]} {
+      set heads($index) [list $length $inverted]
+      set links($index) {}
+    } elseif {$index ne {} && [regexp {^  \d+ (\S+)$} $text -> link]} {
+      lappend links($index) $link
+    } elseif {$text ne "" && ![string match "#*" $text]} {
+      utl::error FLW 340 "$file: unread line: $text"
+    }
+  }
+  set chains [dict create]
+  foreach index [array names heads] {
+    dict set chains $index [concat $heads($index) [list $links($index)]]
+  }
+  return $chains
+}
+
+# Chain rows of a scan description: index, clock, edge, length, inverted
+proc scan_rows {file} {
+  set rows [dict create]
+  foreach {all index clock edge length inverted} [regexp -all -inline -line \
+      {^(\d+)\s+scan_in\[\d+\]\s+scan_out\[\d+\]\s+(\S+)\s+(rise|fall)\s+(\d+)\s+(no|yes)\s} [read_text $file]] {
+    dict set rows $index [list $clock $edge $length [expr {$inverted eq "yes"}]]
+  }
+  return $rows
+}
+
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+
+# Clock and edge of a register in shift
+proc register_edge {chain name} {
+  set found [expr {[dict exists $::edges $name] ? [dict get $::edges $name] : {}}]
+  if {[llength $found] != 1} {
+    utl::error FLW 342 "chain $chain: $name has [llength $found] clock edges in shift: $found"
+  }
+  return [lindex $found 0]
+}
+
+if {$step eq "scan"} {
+  set chains_file $handoff_dir/$top_module.chains
+  set chains [read_chains $chains_file]
+  if {![dict size $chains]} {
+    utl::error FLW 341 "$chains_file describes no chain"
+  }
+
+  set block_chains {}
+  set block_rows {}
+  foreach {master file} $::env(HANDOFF_BLOCK_CHAINS) {
+    set description [file rootname $file]_scan.txt
+    if {![file isfile $description]} {
+      utl::error FLW 347 "$description does not exist, so the edges of the $master chains are unknown"
+    }
+    dict set block_chains $master [read_chains $file]
+    dict set block_rows $master [scan_rows $description]
+  }
+
+  read_libraries slow
+  set shift_sdc [sdc_file shift]
+  read_sdc $shift_sdc
+  set edges   [dict create]
+  set periods [dict create]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    dict set periods $name [get_property $clock period]
+    foreach edge {rise fall} {
+      foreach cell [all_registers -${edge}_clock $name -cells] {
+        dict lappend edges [[sta::sta_to_db_inst $cell] getName] [list $name $edge]
+      }
+    }
+  }
+
+  # Chain rows
+  set rows   {}
+  set counts [dict create]
+  foreach index [lsort -integer [dict keys $chains]] {
+    lassign [dict get $chains $index] length inverted links
+    set kinds {}
+    set flops {}
+    foreach link $links {
+      set inst {}
+      if {[regexp {^(.+)/chain(\d+)$} $link -> inst_name inner]} {
+        set inst [$block findInst $inst_name]
+      }
+      if {$inst ne "" && $inst ne "NULL" && [dict exists $block_chains [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        lassign [register_edge $index $inst_name] clock pin_edge
+        if {![dict exists $block_rows $master $inner]} {
+          utl::error FLW 348 "the $master scan description has no chain $inner"
+        }
+        lassign [dict get $block_rows $master $inner] inner_clock inner_edge
+        lappend kinds [list $clock [expr {$pin_edge eq $inner_edge ? "rise" : "fall"}]]
+        foreach flop [lindex [dict get $block_chains $master $inner] 2] {
+          lappend flops "$inst_name/[plain $flop]"
+        }
+      } else {
+        lappend kinds [register_edge $index $link]
+        lappend flops [plain $link]
+      }
+    }
+    set kinds [lsort -unique $kinds]
+    if {[llength $kinds] != 1} {
+      utl::error FLW 343 "chain $index runs on [join $kinds {, }]"
+    }
+    if {[llength $flops] != $length} {
+      utl::error FLW 344 "chain $index expands to [llength $flops] flops, not its length $length"
+    }
+    lassign [lindex $kinds 0] clock edge
+    dict incr counts $clock
+    lappend rows [format "%-6s %-13s %-14s %-9s %-5s %6d  %-8s  %s ... %s" $index "scan_in\[$index\]" \
+      "scan_out\[$index\]" $clock $edge $length [expr {$inverted ? "yes" : "no"}] [lindex $flops 0] [lindex $flops end]]
+  }
+
+  # Controls held in shift, and the capture values
+  set shift_values [dict create]
+  foreach {all value ports} [regexp -all -inline -line \
+      {^\s*set_case_analysis\s+([01])\s+\[get_ports\s+\{?([^\]\}]+)\}?\]} [read_text $shift_sdc]] {
+    foreach port $ports {
+      dict set shift_values $port $value
+    }
+  }
+  foreach control {scan_en test_mode} {
+    if {![dict exists $shift_values $control] || [dict get $shift_values $control] ne "1"} {
+      utl::error FLW 345 "$shift_sdc does not hold $control at 1"
+    }
+  }
+
+  set lines [list "# generated by flow/scripts/handoff.tcl from $build_dir/6_final.odb and $shift_sdc" \
+    "Scan chains of $top_module" ""]
+  lappend lines "Every chain shifts from its scan_in port to the scan_out port of the same" \
+    "index, on one edge of one clock. The chains shift and capture with the ports" \
+    "held as listed below." ""
+  lappend lines [format "%-12s %5s %8s" port shift capture]
+  foreach port [dict keys $shift_values] {
+    set value [dict get $shift_values $port]
+    lappend lines [format "%-12s %5s %8s" $port $value [expr {$port eq "scan_en" ? 0 : $value}]]
+  }
+  lappend lines "" "The shift clocks are listed below." ""
+  lappend lines [format "%-10s %11s %10s %7s" clock "period (ns)" "rate (MHz)" chains]
+  foreach clock [lsort [dict keys $counts]] {
+    set period [dict get $periods $clock]
+    lappend lines [format "%-10s %11.1f %10.1f %7d" $clock $period [expr {1000.0 / $period}] [dict get $counts $clock]]
+  }
+  lappend lines "" "The chains are listed below, with the first flop after the scan input and" \
+    "the last before the scan output." ""
+  lappend lines [format "%-6s %-13s %-14s %-9s %-5s %6s  %-8s  %s" chain "scan in" "scan out" clock edge length \
+    inverted "first ... last flop"]
+  lappend lines {*}$rows ""
+  lappend lines "$top_module.chains gives the order of each chain from position 0 at its" \
+    "scan input, with database names."
+  if {[dict size $block_chains]} {
+    lappend lines "A link INSTANCE/chainK there is chain K of the block in that instance, whose" \
+      "flops are listed under chain K of the block's own chains file, each to be" \
+      "named with the prefix INSTANCE/."
+  }
+
+  set file $handoff_dir/${top_module}_scan.txt
+  set channel [open $file.partial w]
+  puts $channel [join $lines \n]
+  close $channel
+  file rename -force $file.partial $file
+  utl::info FLW 346 "$file: [dict size $chains] chains of $top_module"
+  exit
+}
+
 if {$step ne "check"} {
   utl::error FLW 333 "unknown hand-off step $step"
 }
@@ -173,13 +355,6 @@ proc digest {file} {
   return [lindex [exec sha256sum $file] 0]
 }
 
-proc read_text {file} {
-  set channel [open $file r]
-  set text [read $channel]
-  close $channel
-  return $text
-}
-
 # file in the set    source it must equal, or {} where it is checked by content
 set expected [list \
   $top_module.gds         $build_dir/6_final.gds \
@@ -194,7 +369,10 @@ foreach corner {slow typ fast} {
 foreach mode [dict keys $sdc_files] {
   lappend expected ${top_module}_$mode.sdc [sdc_file $mode]
 }
-lappend expected $top_module.chains {}
+lappend expected $top_module.chains {} ${top_module}_scan.txt {} ${top_module}_em.txt {}
+if {[llength $blocks]} {
+  lappend expected ${top_module}_ir.txt {} ${top_module}_ir_drop.png {}
+}
 
 # ----------------------------------------------------------------------------
 # Presence and copies
@@ -321,6 +499,123 @@ if {[file isfile $chains]} {
   set scan_ports [llength [lsearch -all -regexp $ports {^scan_in\[\d+\]$}]]
   if {$described != $scan_ports} {
     miss "$top_module.chains describes $described chains, the database has $scan_ports scan inputs"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Scan description
+# ----------------------------------------------------------------------------
+# Every traced chain must be listed with its length and inversion, and the
+# description must give the shift values of the scan controls, the capture
+# value of scan_en and the shift rate of every clock that it names.
+set scan $check_dir/${top_module}_scan.txt
+if {[file isfile $scan] && [file isfile $chains]} {
+  set text [read_text $scan]
+  set rows [scan_rows $scan]
+  dict for {index chain} [read_chains $chains] {
+    lassign $chain length inverted
+    if {![dict exists $rows $index]} {
+      miss "${top_module}_scan.txt lists no chain $index"
+    } elseif {[lrange [dict get $rows $index] 2 3] ne [list $length $inverted]} {
+      miss "${top_module}_scan.txt gives chain $index as [lrange [dict get $rows $index] 2 3], $top_module.chains as $length $inverted"
+    }
+  }
+  if {[dict size $rows] != $described} {
+    miss "${top_module}_scan.txt lists [dict size $rows] chains, $top_module.chains $described"
+  }
+  foreach {control shift capture} {scan_en 1 0 test_mode 1 1} {
+    if {![regexp -line "^$control\\s+$shift\\s+$capture\$" $text]} {
+      miss "${top_module}_scan.txt does not give $control as $shift in shift and $capture in capture"
+    }
+  }
+  foreach clock [lsort -unique [lmap row [dict values $rows] {lindex $row 0}]] {
+    if {![regexp -line "^$clock\\s+\[0-9.\]+\\s+\[0-9.\]+\\s+\\d+\$" $text]} {
+      miss "${top_module}_scan.txt gives no shift rate of $clock"
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Electromigration table
+# ----------------------------------------------------------------------------
+# Every layer that carries a supply wire or a supply via cut of the database
+# must have a passing row.
+set em $check_dir/${top_module}_em.txt
+if {[file isfile $em]} {
+  set text [read_text $em]
+  set judged {}
+  foreach {all layer result} [regexp -all -inline -line \
+      {^(\S+(?: fed)?)\s+\S+\s+\S+\s+[0-9.]+\s+[0-9.]+\s+\S+\s+(PASS|FAIL)\s} $text] {
+    lappend judged $layer
+    if {$result ne "PASS"} {
+      miss "${top_module}_em.txt fails on $layer"
+    }
+  }
+  set supply_layers {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          lappend supply_layers [[$sbox getTechLayer] getName]
+          continue
+        }
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getTechVia]
+        }
+        foreach box [$via getBoxes] {
+          if {[[$box getTechLayer] getType] eq "CUT"} {
+            lappend supply_layers [[$box getTechLayer] getName]
+          }
+        }
+      }
+    }
+  }
+  foreach layer [lsort -unique $supply_layers] {
+    if {$layer ni $judged} {
+      miss "${top_module}_em.txt has no row for the supply layer $layer"
+    }
+  }
+  if {![regexp -line {^PASS\s+electromigration } $text]} {
+    miss "${top_module}_em.txt ends in no passing verdict"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# IR drop report and drop map
+# ----------------------------------------------------------------------------
+# A level that holds the partitions reports the die: the worst drop of each
+# rail, the share of every level on each rail and the current of every tap.
+set ir $check_dir/${top_module}_ir.txt
+if {[llength $blocks] && [file isfile $ir]} {
+  set text [read_text $ir]
+  foreach rail {VDD VSS} {
+    if {![regexp -line "^$rail\\s+die\\s+\[0-9.\]+\\s" $text]} {
+      miss "${top_module}_ir.txt gives no worst drop of the die on $rail"
+    }
+    foreach level_name [concat $blocks $top_module] {
+      if {![regexp -line "^$level_name\\s+$rail\\s+\[0-9.\]+%\\s+\[0-9.\]+%\\s" $text]} {
+        miss "${top_module}_ir.txt gives no share of $level_name on $rail"
+      }
+    }
+    set taps [regexp -all -line "^$rail\\s+(south|north)\\s+\\S+\\s+\\(\[0-9.\]+, \[0-9.\]+\\)\\s+\[0-9.\]+\\s" $text]
+    if {$taps != 6} {
+      miss "${top_module}_ir.txt gives the current of $taps taps on $rail, 6 expected"
+    }
+  }
+  if {![regexp -line "^PASS\\s+IR drop of $top_module " $text]} {
+    miss "${top_module}_ir.txt ends in no passing verdict"
+  }
+}
+set picture $check_dir/${top_module}_ir_drop.png
+if {[llength $blocks] && [file isfile $picture]} {
+  set channel [open $picture rb]
+  set head [read $channel 24]
+  close $channel
+  if {[string range $head 0 7] ne "\x89PNG\r\n\x1a\n" || [binary scan $head @16II png_width png_height] != 2
+      || $png_width < 200 || $png_width > 1200} {
+    miss "${top_module}_ir_drop.png is not a PNG picture of a few hundred pixels wide"
   }
 }
 

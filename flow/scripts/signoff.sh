@@ -42,12 +42,6 @@ step signoff_pca_channel signoff run signoff/pca_channel.toml --out build/signof
 step signoff_cunene_pca  signoff run signoff/cunene_pca.toml --out build/signoff/cunene_pca
 
 # ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-step handoff_pca_channel make LEVEL=pca_channel VIEW_SOURCE=6_final handoff
-step handoff_cunene_pca  make LEVEL=cunene_pca VIEW_SOURCE=6_final handoff
-
-# ----------------------------------------------------------------------------
 # Own checks of each level
 # ----------------------------------------------------------------------------
 for level in pca_channel cunene_pca; do
@@ -59,11 +53,14 @@ for level in pca_channel cunene_pca; do
 done
 
 # ----------------------------------------------------------------------------
-# Own checks across the hierarchy
+# Hand-off set and own checks across the hierarchy
 # ----------------------------------------------------------------------------
+# The hand-off set's IR and electromigration reports rest on the checks
+# above and the flat IR run, and the flat timing reads the set's SPEFs.
+step flat_ir      make LEVEL=cunene_pca VIEW_SOURCE=6_final check-flat-ir
+step handoff      make VIEW_SOURCE=6_final handoff-all
 step flat_timing  make LEVEL=cunene_pca VIEW_SOURCE=6_final check-flat-timing
 step clock_tree   make LEVEL=cunene_pca VIEW_SOURCE=6_final check-clock-tree
-step flat_ir      make LEVEL=cunene_pca VIEW_SOURCE=6_final check-flat-ir
 step fourstate    make fourstate
 
 mv "$summary.partial" "$summary"

@@ -1,0 +1,388 @@
+================================
+Cunene-PCA integration notes
+================================
+
+Cunene-PCA (``cunene_pca``) is delivered as one hard block in IHP SG13G2. Its
+four channel partitions stand in a row along the south edge, and the top's
+strip in the north holds the tick generator, the parser, the merge, both
+link FIFOs, three SRAMs and the process and temperature monitor keep-out.
+The count streams enter on the south edge. The radius word, both links,
+clocks, resets and test controls use the north edge, and the supplies enter
+through twelve TopMetal2 taps on the north and south edges.
+
+The figures in this document come from run T15 of the top, built on run P16
+of the partition by ``make signoff`` from commit 0a5c18f (run record
+"Repeatable builds and the third rebuild"). A figure from another run names
+it. Figures of power, supply current, IR drop and electromigration rest on
+the typical corner alone and on the kit's SRAM models, and are estimates.
+
+
+1. Outline and pins
+===================
+
+Every signal pin is on Metal4 on the north or the south edge, and the west
+and east edges carry none. Each count stream and each partition's four
+scan chains sit straight under the partition pins that they feed, so each
+is a single vertical Metal4 run inside the block. The north pins form one
+field near the middle of the edge at a pitch of 2.40 um.
+
+.. include:: integration_pins.rst
+   :end-before: .. supply-taps
+
+
+2. Monitor keep-out
+===================
+
+The keep-out is a 150 x 150 um square for the chip's process and temperature
+monitor. It is centred a third of the die width from the west edge and at
+the mid-height of the north strip, and the floorplan widens it to whole
+sites and rows. No cell and no wire below TopMetal2 lies inside it, and
+rows stop one row short of it on every side, so that no rail or rail via
+touches it.
+
+The square of run T15 is given below.
+
+=================  ==========================  =========================
+Quantity           x (um)                      y (um)
+=================  ==========================  =========================
+extent             1,148.16 to 1,298.40        1,519.56 to 1,674.54
+size               150.24                      154.98
+centre             1,223.28                    1,597.05
+=================  ==========================  =========================
+
+The block's use of each layer inside the square is listed below, as found
+in the final DEF of run T15.
+
+==================  ============================================================
+Layer               Inside the keep-out
+==================  ============================================================
+Metal1 to Metal5    free, blocked for the block's placer and router
+TopMetal1           free, the top's straps are cut round it
+TopMetal2           seven grid straps, 10 um wide, crossing from west to east,
+                    VDD centred at y = 1,523.49, 1,574.30, 1,625.11 and
+                    1,675.92 um and VSS at 1,548.49, 1,599.30 and 1,650.11 um
+==================  ============================================================
+
+The first and last straps cover only part of the square. Between straps
+TopMetal2 leaves gaps of 15.00 to 15.81 um. The monitor can take VDD and
+VSS from the straps through TopVia2 onto its own TopMetal1. The block
+provides no route out of the square for the monitor's signals, and none was
+planned or checked.
+
+
+3. Layers
+=========
+
+The layers that each level uses are listed below.
+
+===============  ===================  ==========  ==============================================
+Level            Signal routing       Pins        Power grid
+===============  ===================  ==========  ==============================================
+``pca_channel``  Metal1 to Metal4     Metal4      Metal1 rails, Metal5 straps across each SRAM,
+                                                  TopMetal1 straps that are its supply pins
+``cunene_pca``   Metal1 to Metal5     Metal4      Metal1 rails, Metal5 straps across each SRAM,
+                                                  TopMetal1 straps in the bands, channels and
+                                                  strip, TopMetal2 straps over the whole die,
+                                                  TopMetal2 taps
+SRAMs (kit)      Metal1 to Metal4                 supply pins on Metal4
+===============  ===================  ==========  ==============================================
+
+The chip can route nothing over the block. TopMetal2 is the kit's top
+routing layer and carries the block's grid across the whole outline, and
+the abstract obstructs every layer from Metal1 to TopMetal2 over the
+outline. Sign-off of T15 counts no signal wire on TopMetal1 or TopMetal2.
+The chip connects only to the Metal4 pins from outside the outline and to
+the TopMetal2 taps.
+
+
+4. Supplies
+===========
+
+The top's grid carries vertical current on TopMetal1 pairs (10 um straps
+4 um apart) at a pitch of a seventh of the partition pitch, in the edge
+bands, in the channels and in the strip. Horizontal TopMetal2 pairs (10 um
+straps 15 um apart) cross the whole die and join the partitions' TopMetal1
+supply pins through TopVia2. In T15 they stand at a pitch of 50.81 um in 37
+pairs, stretched to fill the die between the band pairs. The south and north
+bands each hold a TopMetal2 pair of 10 um straps 5 um apart, 5 um from the
+die edge, with VDD outermost in the south and VSS outermost in the north.
+
+VDD and VSS each enter at six TopMetal2 taps, three on the north edge and
+three on the south, near x = W/6, W/2 and 5W/6 of the die width W. Each site
+holds a VDD and a VSS tap 16 um wide and 10 um apart. A tap reaches from the
+die edge across its own band strap to the first mesh strap of its own net,
+and the other net's straps are broken round it, so its pin is longer than
+the edge band.
+
+.. include:: integration_pins.rst
+   :start-after: .. supply-taps
+
+The current of each tap at peak power is given below (estimate). It was
+summed from the sign-off IR solution of T15, at the typical corner and
+1.20 V for the peak workload's 184.8 mW, as the current that leaves each
+tap's 16 x 16 um source area at the die edge. Each net's taps add up to
+154.0 mA.
+
+==========  =====  ============  ============
+Site        Edge   VDD (mA)      VSS (mA)
+==========  =====  ============  ============
+W/6         south  32.1          37.2
+W/2         south  41.6          43.8
+5W/6        south  36.7          34.4
+W/6         north  13.4          13.2
+W/2         north  14.5          14.2
+5W/6        north  15.8          11.2
+==========  =====  ============  ============
+
+The south taps carry about three quarters of the current, because the
+partitions stand along the south edge. At 1.25 times peak power the
+heaviest tap carries 54.7 mA, against 153.6 mA for 60% of the TopMetal2 DC
+limit over 16 um (Cunene-PCA implementation plan, section 8).
+
+The drop limit is 2% of 1.20 V (24 mV) per rail at 1.25 times peak power,
+counted from the taps. It is shared as 0.6% inside a partition and 1.0% in
+the top. The measured drops are listed below (estimates).
+
+==============================  ==============  =====================  =========
+Drop                            Limit           Measured               Run
+==============================  ==============  =====================  =========
+partition, its own share        0.6%            0.085%                 P16
+top, its own share              1.0%            0.43% (5.17 mV VDD,    T15
+                                                4.80 mV VSS)
+flat die, 1.25 x peak power     24 mV           8.41 mV VDD,           T15, P16
+                                                8.45 mV VSS
+==============================  ==============  =====================  =========
+
+The block therefore takes 8.45 mV (0.70%) of the 24 mV budget, with ideal
+sources at its taps. If the chip holds the same 2% from its own supply to
+every cell, its grid may drop at most 15.5 mV up to the taps at that power.
+The flat figure spreads 1.25 times the sign-off power over the die with one
+global activity at the slow corner, so it places more of the power in the
+top's strip than the sign-off runs do.
+
+
+5. Clocks
+=========
+
+``clk_core`` runs at 133 MHz (7.518 ns) and ``clk_link`` at 100 MHz
+(10.0 ns). Their pins stand side by side on the north edge. The two clocks
+are asynchronous in every mode. Every crossing between them is a Gray
+pointer, a flush request or acknowledge through a synchronizer, or flop FIFO
+data that is read only after its pointer has passed a synchronizer. The
+chip needs no phase or frequency relation between them, and its own timing
+must treat them as asynchronous.
+
+The insertion delays below run from the clock pin to the register and SRAM
+clock pins of the whole block, partitions included, in the flat sessions of
+T15 in ``func``. The mean is the sign-off figure over the top's own
+registers, taken midway between early and late arrival, and it is the
+reference of the port budgets in section 6. The typical corner was not
+timed across the hierarchy.
+
+==============  ==================  ==============  ============  ==========  ============
+Clock           Corner              Earliest (ns)   Latest (ns)   Skew (ns)   Mean (ns)
+==============  ==================  ==============  ============  ==========  ============
+``clk_core``    slow_1p08V_125C     2.138           2.928         0.790       2.498
+``clk_core``    typ_1p20V_25C       not timed       not timed     not timed   1.592
+``clk_core``    fast_1p32V_m40C     0.934           1.278         0.344       1.084
+``clk_link``    slow_1p08V_125C     1.656           2.137         0.481       1.832
+``clk_link``    typ_1p20V_25C       not timed       not timed     not timed   1.161
+``clk_link``    fast_1p32V_m40C     0.710           0.941         0.231       0.787
+==============  ==================  ==============  ============  ==========  ============
+
+The chip balances its own registers against the mean. The port registers
+lie within 0.150 ns (``clk_core``) and 0.203 ns (``clk_link``) of it at
+slow, and within 0.065 and 0.109 ns at fast.
+
+
+6. Port budgets
+===============
+
+The budgets below are the input and output delays of the ``func``
+constraints, which the ``shift`` constraints repeat. Each is counted from
+the clock's mean arrival of section 5. An input must reach its pin within
+the budget after that arrival. An output is valid at its pin the budget
+before the next edge at that arrival, which leaves the chip that time to
+reach its capture register. The minimum of 0.0 ns on every clocked port
+holds an input stable until the mean arrival and lets an output change no
+earlier.
+
+==============================================================================  ========  =====  ==============  ===========
+Ports                                                                           Clock     Edge   Budget (ns)     Minimum
+==============================================================================  ========  =====  ==============  ===========
+``cnt<k>_tvalid``, ``cnt<k>_tdata``, ``cnt<k>_tlast``                           clk_core  south  in 3.0          0.0
+``scan_in[15:0]``, ``scan_out[15:0]``                                           clk_core  south  in and out 3.0  0.0
+``radius``                                                                      clk_core  north  in 4.1          0.0
+``scan_in[28:16]``, ``scan_out[28:16]``                                         clk_core  north  in and out 4.1  0.0
+``link_rx_tvalid``, ``link_rx_tdata``, ``link_rx_tlast``, ``link_tx_tready``    clk_link  north  in 4.5          0.0
+``link_rx_tready``, ``link_tx_tvalid``, ``link_tx_tdata``, ``link_tx_tlast``    clk_link  north  out 4.5         0.0
+``scan_in[30:29]``, ``scan_out[30:29]``                                         clk_link  north  in and out 4.5  0.0
+``rst_core_n``, ``rst_link_n``                                                  none      north  3.0 to the      not checked
+                                                                                                 synchronizer
+``scan_en``, ``test_mode``                                                      static    north  none            none
+==============================================================================  ========  =====  ==============  ===========
+
+Inputs are timed with an sg13g2_buf_4 driving each pin and outputs with a
+load of 10 fF. A weaker chip driver or a longer wire at the pin uses up the
+budget. The reset bound is a maximum delay from the pin without clock
+latency.
+
+
+7. Resets
+=========
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop synchronizer in their own domain, and ``test_mode`` bypasses the
+synchronizers. Both clocks must run while either reset is low. The minimum
+length covers a flush of each crossing FIFO through both domains'
+synchronizers, derived in the Cunene-PCA implementation plan, section 2.2.
+The outcome of each reset alone is given in the Cunene-PCA interface
+specification, section 7, and summarized below.
+
+================  ===================  ==========================================  =====================================
+Reset             Minimum low          Clears                                      Keeps
+================  ===================  ==========================================  =====================================
+``rst_core_n``    16 ``clk_link``      all core state (channel enables, sticky     threshold table and gain maps (SRAM),
+                  cycles (160 ns)      bits, counters, tick generator, line        the link side and a record offered
+                                       number, open lines) and both FIFOs'         on ``link_tx``
+                                       contents
+``rst_link_n``    16 ``clk_link``      all link state, ``link_tx_tvalid`` and      core registers, with the parser
+                  cycles (160 ns)      both FIFOs' contents                        restarted at a header
+================  ===================  ==========================================  =====================================
+
+After the later release ``link_rx_tready`` rises within 24 ``clk_link``
+cycles, when the core side can take beats. The first count beat taken is
+the first after the core reset's synchronizer releases.
+
+
+8. Scan
+=======
+
+Every flop is a scan flop, and every chain stays within one clock domain
+and one partition. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and
+no chain inverts its data. The chains are listed below, with lengths from
+the chain description of T15.
+
+============  ===================================  ==========  ================  ======
+Chains        Owner                                Clock       Length            Pins
+============  ===================================  ==========  ================  ======
+0 to 15       partition k / 4, its chain k mod 4   clk_core    675, and 673      south
+                                                               for k mod 4 = 3
+16 to 28      top                                  clk_core    783, and 782      north
+                                                               for chain 28
+29 and 30     top                                  clk_link    424               north
+============  ===================================  ==========  ================  ======
+
+The chains hold 21,818 flops. A load takes 783 shift cycles, 31.3 us at
+25 MHz.
+
+The control values in each mode are listed below.
+
+================================  ============  ============  ============
+Signal                            func          shift         capture
+================================  ============  ============  ============
+``scan_en``                       0             1             0
+``test_mode``                     0             1             1
+``rst_core_n``, ``rst_link_n``    functional    1             not specified
+clock period                      7.518 and     40 ns on      not timed
+                                  10.0 ns       both clocks
+================================  ============  ============  ============
+
+Clock gates take their test enable from ``scan_en``, so every gated branch
+clocks while the chains shift. The SRAMs are not in the chains, and their
+BIST inputs are tied inactive. Shift is timed at 40 ns (25 MHz) on both
+clocks at slow and fast, and a shift through all 31 chains of the routed
+T15 netlist passed in simulation on the kit's cell models. Capture is not a
+timed mode and was not simulated.
+
+
+9. Views
+========
+
+``make handoff LEVEL=cunene_pca`` writes the views below to
+``build/handoff/cunene_pca``. The partition's own set, which the top's
+netlist and SPEF need for flat timing, is written to
+``build/handoff/pca_channel`` by the same target with
+``LEVEL=pca_channel``.
+
+==================  ======================================  ======================================================
+View                Files                                   Contents
+==================  ======================================  ======================================================
+layout              ``cunene_pca.gds``                      the block with partition and kit SRAM layouts merged
+abstract            ``cunene_pca.lef``                      Metal4 pins, TopMetal2 taps, every layer obstructed
+timing model        ``cunene_pca_slow.lib``,                one corner each, slow_1p08V_125C, typ_1p20V_25C and
+                    ``cunene_pca_typ.lib``,                 fast_1p32V_m40C
+                    ``cunene_pca_fast.lib``
+netlist             ``cunene_pca.v``                        gate level, four ``pca_channel`` instances
+parasitics          ``cunene_pca_slow.spef``,               one corner each, as the timing model
+                    ``cunene_pca_typ.spef``,
+                    ``cunene_pca_fast.spef``
+constraints         ``cunene_pca_func.sdc``,                one mode each, ``func`` and ``shift``
+                    ``cunene_pca_shift.sdc``
+scan description    ``cunene_pca.chains``                   order of the flops in every chain
+IR and EM reports   see below                               drop and current density at the typical corner
+==================  ======================================  ======================================================
+
+T15's hand-off set holds the first twelve files, and its check passed. Its
+IR and electromigration results were not part of that set and are in
+``build/signoff/cunene_pca/ir``, ``build/flat_ir`` and
+``build/cunene_pca/reports/em.txt`` of the build.
+
+The figures that rest on a typical-only or abstract model are listed below.
+
+===================================  ================================================================
+Figure                               Model
+===================================  ================================================================
+power, currents, IR drop and EM      cell and SRAM Liberty at typ_1p20V_25C only, typical SPEF and
+                                     the bench's peak workload (estimate)
+slow and fast parasitics             the kit's extraction rules are nominal only, so the slow and fast
+                                     SPEF scale capacitance by 1.12 and 0.88
+timing at the fast corner            the kit's SRAM fast view is fast_1p32V_m55C, against the cells'
+                                     fast_1p32V_m40C
+top-level LVS                        partitions and SRAMs as black boxes. The partition passed its
+                                     own LVS in P16, and the kit's SRAMs were not checked inside
+top-level sign-off timing            partitions as their Liberty views. The flat sessions read the
+                                     partitions' netlist and SPEF, at slow and fast only
+block timing model                   written from the routed database, with the clock arcs of
+                                     section 10
+===================================  ================================================================
+
+
+10. Limitations and open items
+==============================
+
+The open items below are those of Cunene-PCA, section 1 (State), and those
+found for integration.
+
+- No ``make signoff`` from a clean checkout has yet passed every step. The
+  one from 0a5c18f, which built P16 and T15, failed only the partition's
+  record check against a build made before the fixed environment, and the
+  top's level check that reads it. Whole sign-off runs of P16 and T15 at
+  commit 3af902b passed.
+- The ``clk_core`` skew across the hierarchy is 0.790 ns in T15, against
+  the limit of 0.8 ns, so a change that moves the tree can take it over.
+- The top's build was not repeated. Its repeatability rests on the fixed
+  environment and on a second build of the partition that gave the same
+  views.
+- The top holds 29,493 cells of its own, 2.5 times the plan, because the
+  merge keeps its line buffers and result queues in flops. The sign-off
+  command passes up to 1.5 times the locked figure of 24,000, while the
+  locked limits call 24,000 the ceiling.
+- Mutants that no test at the ports reaches are listed with their reasons
+  in run record "Bench and mutants, a32d043".
+- The next build lowers the north strip for an outline of 3,670.08 x
+  1,905.12 um. Its abstract replaces the pin and tap tables
+  (``make integration-pins``), and the keep-out, strap, tap current and
+  clock figures of T15 must then be taken again.
+- The abstract obstructs every layer over the whole outline, keep-out
+  included. A chip flow that places the monitor from the abstract must cut
+  that obstruction over the square first.
+- Both SDC files source the sign-off command's SDC procedures
+  (``/opt/signoff/sdc.tcl``) for the mean clock arrival. A chip timing
+  session without it cannot read them and must give each budget's clock
+  reference in its own terms.
+- The timing models give ``clk_core`` a ``max_clock_tree_path`` rise arc
+  below its ``min_clock_tree_path`` arc (1.074 against 2.195 ns in the slow
+  view), so the chip must balance on section 5 and not on those arcs.
+- Capture with ``test_mode`` at 1 is neither timed nor simulated, and the
+  typical corner has no insertion figures across the hierarchy.
