@@ -295,6 +295,8 @@ include flow/mk/hier_checks.mk
 
 include flow/mk/layout_checks.mk
 
+include flow/mk/antenna.mk
+
 include flow/mk/docs.mk
 
 # ----------------------------------------------------------------------------
@@ -310,6 +312,9 @@ signoff:
 signoff-faults:
 	$(MAKE) LEVEL=pca_channel check-em-faults check-tm2-faults check-trunk-faults
 	$(MAKE) LEVEL=cunene_pca check-flat-timing-faults check-clock-tree-faults check-flat-ir-faults
+	$(MAKE) LEVEL=pca_channel check-handoff-faults
+	$(MAKE) LEVEL=cunene_pca check-handoff-faults
+	$(MAKE) LEVEL=cunene_pca check-antenna-strict-faults
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -4,7 +4,8 @@ Cunene-PCA design review
 
 The plan was reviewed from the requirements and the plan alone, by working
 concrete cases through it. A second review of the plan and the requirements
-added the cases S1 to S6. Each finding that held is listed below with its fix
+added the cases S1 to S6, and a review of the closure at the frozen outline
+added R1 to R4. Each finding that held is listed below with its fix
 and the test or run that covers it. A row stays open until that test or run
 passes.
 
@@ -127,3 +128,27 @@ the run that decided it.
      - A release flag on each of the row's eight words until it is released; no tick is applied before all eight are done.
      - bench ``test=framing``
      - closed: sign-off bench at a32d043
+   * - R1
+     - medium
+     - The partition height did not follow from the plan's own formula: 1,049,563 um2 over 878.4 um of core width is about 1,195 um, where 1,232 um of core was built, and the strip kept a 9% repair allowance where placement used 6%. Both levels stood about 3% over the specification's utilization (50.4% and 52.5% placed).
+     - Outline derived again from the frozen netlist's placed areas: 317 rows of partition core (880.32 x 1,205.82 um) and a 167-row strip (3,670.08 x 1,905.12 um); die-area goals of 1,061,600 and 6,992,000 um2 in sign-off; the target check holds placed utilization to one point.
+     - sign-off ``goals`` at both levels; ``make check-targets``, which fails on P16's placed database (50.4% against 51.0 to 53.0%)
+     - open: partition closed (run P17, 51.9% placed, 1,061,510 um2, SIGNOFF PASS); top in run T16
+   * - R2
+     - medium
+     - The clock ECO held the top's sinks in a window of fixed times (2.35 to 2.92 ns). Once the tree moved, clk_core skew across the hierarchy rose to 0.790 ns against 0.8 ns (run T15).
+     - The window follows from the routed tree in each round: it ends at the latest sink or partition register and starts where the early arrival lies 0.72 ns below that end (0.55 ns for clk_link).
+     - ``make check-clock-tree`` at slow and fast, 0.75 ns or less in both domains
+     - open: run T16
+   * - R3
+     - medium
+     - The partition's constraints left removal of rst_core_n unchecked as if the release were asynchronous, but the release comes from the top's synchronizer on clk_core.
+     - Recovery and removal are clocked checks on the partition's reset port in func; the flat timing lists recovery and removal of every reset pin of both levels.
+     - sign-off ``timing`` of the partition; ``make check-flat-timing`` (reset section), which fails when removal is taken off the reset pins (fault ``reset_removal``)
+     - open: partition closed (run P17); flat timing in run T16
+   * - R4
+     - medium
+     - The sign-off command does not see antenna violations on nets that cross a partition's edge, and the kit's deck counts a driver that only a higher metal joins.
+     - A stricter copy of the kit's antenna deck, made at run time, runs on the top's final GDS (``make check-antenna-strict``), and nets over a ratio of 220 are fixed in the flow.
+     - ``make check-antenna-strict``
+     - open: run T16

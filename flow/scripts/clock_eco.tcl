@@ -246,7 +246,7 @@ foreach port $clock_ports {
       $port $ratio $skew {*}$window]
   }
   dict set windows $port $window
-  lappend window_lines "$port $window"
+  lappend window_lines [list $port $window]
 }
 set channel [open $report_dir/${target}_window.txt w]
 puts $channel [join $window_lines "\n"]

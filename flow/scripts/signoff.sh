@@ -52,6 +52,10 @@ for level in pca_channel cunene_pca; do
   step "scan_shift_$level" env SCAN_STAGE=6_final tests/scan/run.sh $level
 done
 
+# The strict antenna deck sees the nets that cross a partition's edge, which
+# the sign-off command's antenna check does not.
+step antenna_cunene_pca make LEVEL=cunene_pca VIEW_SOURCE=6_final check-antenna-strict
+
 # ----------------------------------------------------------------------------
 # Hand-off set and own checks across the hierarchy
 # ----------------------------------------------------------------------------
