@@ -216,15 +216,14 @@ set eco_rounds           2
 # window of late arrivals at slow that ends at the latest of them and starts
 # where an early arrival lies the skew target below that end. The early
 # arrival is the late one times the ratio of the SDC's derates, which the ECO
-# checks against the routed tree. The clk_core target stays 0.03 ns inside
-# 0.75 ns, for the later rounds and the final routing, which took 0.04 ns in
-# the first trial. clk_link keeps about the span of its earlier fixed window,
-# which its port registers were timed with (runs T8 to T15). A window of fixed
-# times (2.35 to 2.92 ns) left 0.790 ns of clk_core skew once the tree moved
-# (run T15). The partitions get delay buffers at their clock pins where their
-# registers, from the pin's arrival and the slow view's latencies, start
-# before the window.
-set eco_clock_skew       {clk_core 0.72 clk_link 0.55}
+# checks against the routed tree. The target stays 0.03 ns inside 0.75 ns,
+# for the later rounds and the final routing, which took 0.04 ns in the
+# first trial. A window of fixed times (2.35 to 2.92 ns) left 0.790 ns of
+# clk_core skew once the tree moved (run T15). A clk_link target of 0.55 ns
+# moved 808 branches in the first round (run T17). The partitions get delay
+# buffers at their clock pins where their registers, from the pin's arrival
+# and the slow view's latencies, start before the window.
+set eco_clock_skew       {clk_core 0.72 clk_link 0.72}
 set eco_clock_derate     {0.95 1.05}
 
 # Sign-off holds clock pins to 0.15 ns of slew at typical, which is 0.18 to

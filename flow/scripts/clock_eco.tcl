@@ -248,6 +248,25 @@ foreach port $clock_ports {
   dict set windows $port $window
   lappend window_lines [list $port $window]
 }
+
+# Later rounds, which start from an ECO database instead of the routed
+# one, keep the first round's window. Derived again on the moved branches'
+# own wires, whose late arrivals overshoot, the window climbed with each
+# round (clk_link from 1.922 to 2.653 ns at its start), and the second round
+# found every branch early.
+if {$source ne "6_3_route"} {
+  set channel [open $report_dir/6_4_clock_window.txt]
+  set first [read $channel]
+  close $channel
+  set window_lines {}
+  dict for {port window} $first {
+    if {[dict exists $eco_clock_skew $port]} {
+      dict set windows $port $window
+      utl::info FLW 140 "$port: window $window ns of the first round"
+    }
+    lappend window_lines [list $port [dict get $windows $port]]
+  }
+}
 set channel [open $report_dir/${target}_window.txt w]
 puts $channel [join $window_lines "\n"]
 close $channel
@@ -406,6 +425,7 @@ if {[info exists eco_clock_slew]} {
     lassign [split $name /] inst_name pin_name
     if {$inst_name in $moved} continue
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    if {![dict exists $nets [[$iterm getNet] getName]]} continue
     set net [dict get $nets [[$iterm getNet] getName]]
     if {[dict get $net rule]} {
       lappend report [format "slew     %s keeps %.3f ns on a trunk net" $name [dict get $pin slew]]
