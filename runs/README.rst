@@ -43,6 +43,10 @@ P15    4f4c8f6     pca_channel  ECO        +0.027    0.000      +0.022    0     
 T14    4f4c8f6     cunene_pca   ECO        +0.263    0.000      +0.076    0         0      3,670.08 x 1,954.26     make_signoff_third
 P16    0a5c18f     pca_channel  ECO        +0.121    0.000      +0.021    0         0      880.32 x 1,239.84       make_signoff_third
 T15    0a5c18f     cunene_pca   ECO        +0.190    0.000      +0.074    0         0      3,670.08 x 1,954.26     make_signoff_third
+P17    d145aed     pca_channel  ECO        +0.171    0.000      +0.021    0         0      880.32 x 1,205.82       frozen_outline
+P18    d145aed     pca_channel  ECO        +0.134    0.000      +0.024    0         0      880.32 x 1,205.82       frozen_outline
+T16    858b397     cunene_pca   ECO        +0.118    0.000      +0.078    0         0      3,670.08 x 1,905.12     frozen_outline
+T17    2136d4f     cunene_pca   ECO        +0.247    0.000      +0.069    0         0      3,670.08 x 1,905.12     frozen_outline
 =====  ==========  ===========  =========  ========  =========  ========  ========  =====  ======================  ========================
 
 T1 ran on an earlier partition abstract of 790.08 x 1,213.38 um and T2 on the
@@ -91,6 +95,15 @@ first with every stage in a fixed environment, and their figures are the
 sign-off command's whole runs at commit 3af902b (SIGNOFF PASS), recorded in
 ``signoff.csv``.
 
+P17 to T17 are built on the frozen outline (run record "Closure at the
+frozen outline"). P17 is the partition built in the working checkout and
+P18 the same commit from a clean clone by ``make signoff``, built twice
+alike (commits d145aed and 858b397); their figures are the sign-off
+command's whole runs, SIGNOFF PASS. T16 is the top in the working checkout
+on P17, with the flow's own figures after the ECO. T17 is the top of the
+clean clone of 858b397 on P18, whose ECO stopped in its second round and
+was run again at commit 2136d4f in the same build folder. T17's figures are the sign-off command's whole run, SIGNOFF PASS.
+
 The RTL is frozen at commit 9b15f62, after the result-queue fix and the
 thirteen top core chains; every run from P11 and T6 on is built on it. The bench runs are recorded in ``bench_first_pass`` and ``bench_mutants``.
 
@@ -101,7 +114,8 @@ came out with the same slack, from commit 14d21d8 (the raised input
 band) in 7 min 38 s, from commit 609f180 in 9 min 21 s, and from commits
 ff99e35, 3875150 and 36e0624 in 11 min 05 s, 8 min 14 s and 6 min 29 s,
 and from commit c7e5c11 in 9 min 47 s, with sign-off and flow runs sharing
-the machine. It ran the lock, design, bench and mutant checks of both
+the machine. With coverage added at both levels it passed from commits
+858b397 in 9 min 31 s and 2136d4f in 13 min 03 s. It ran the lock, design, bench and mutant checks of both
 levels, both levels through placement with every flow check, the target
 check and its planted faults, the partition's scan shift, the four-state
 simulation and the early sign-off run of both placed levels. In a clone the
