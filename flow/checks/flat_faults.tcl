@@ -70,6 +70,18 @@ switch $fault {
       lappend sources "sources.$name = \[[join $points {, }]\]"
     }
   }
+  missing_instance {
+    # A partition cell missing from the flat die
+    foreach inst [$block getInsts] {
+      if {[string match u_chan1/* [$inst getName]] && [llength [$inst getITerms]] > 2} break
+    }
+    utl::info FLW 443 "[$inst getName] removed"
+    odb::dbInst_destroy $inst
+  }
+  unlisted_cell {
+    # A logic cell that no power table lists
+    odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_1] unlisted_inverter
+  }
   default {
     utl::error FLW 441 "unknown fault $fault"
   }

@@ -11,9 +11,9 @@ set blocks {}
 set flat_db    $::env(FLAT_DB)
 set report_dir [file dirname $flat_db]
 
-# The limit is 2% of the 1.2 V supply at 1.25 times the peak workload power.
+# The limit is 2% of the supply at 1.25 times the peak workload power.
 set power_scale   1.25
-set drop_limit_mv 24.0
+set drop_share    0.02
 set taps_per_net  6
 set tap_layer     TopMetal2
 
@@ -24,16 +24,15 @@ proc fail {message} {
   puts "FAIL  $message"
 }
 
-proc given {name} {
-  return [expr {[info exists ::env($name)] && $::env($name) ne ""}]
-}
-
 # ----------------------------------------------------------------------------
 # Workload power
 # ----------------------------------------------------------------------------
-# The partition's figure is its own sign-off run's. The top's run adds each
-# partition instance at the partition's figure, so the top's own power is
-# the sum over its other instances.
+# Every cell draws 1.25 times its own power in its level's sign-off run:
+# the top's cells from the top's run, and each partition's cells from the
+# partition's run, taken at u_chan0 under the peak workload. A global
+# activity is no substitute, because it clocks every flop through its clock
+# gate at the full rate, which draws more than the target at zero data
+# activity (234.78 mW at slow on run T17, against 229.78 mW).
 proc read_report {run} {
   set file $run/report.json
   if {![file exists $file]} {
@@ -48,7 +47,7 @@ proc read_report {run} {
   return [dict get $report figures power_mw]
 }
 
-proc top_own_power {run} {
+proc read_instances {run} {
   set file $run/power/instances.tsv
   if {![file exists $file]} {
     utl::error FLW 422 "$file does not exist"
@@ -58,55 +57,55 @@ proc top_own_power {run} {
   if {[lindex [split $header \t] 0] ne "instance" || [lindex [split $header \t] end] ne "total_w"} {
     utl::error FLW 423 "$file does not start with an instance and total_w header"
   }
-  set total 0.0
-  set count 0
+  set watts [dict create]
   while {[gets $channel line] >= 0} {
     set fields [split $line \t]
     set power  [lindex $fields end]
     if {![string is double -strict $power]} {
       utl::error FLW 424 "$file: unreadable line: $line"
     }
-    if {[regexp {^u_chan[0-9]+$} [lindex $fields 0]]} continue
-    set total [expr {$total + $power}]
-    incr count
+    dict set watts [lindex $fields 0] $power
   }
   close $channel
-  if {!$count} {
-    utl::error FLW 425 "$file lists no instance of the top"
+  if {![dict size $watts]} {
+    utl::error FLW 425 "$file lists no instance"
+  }
+  return $watts
+}
+
+proc total_mw {watts} {
+  set total 0.0
+  foreach power [dict values $watts] {
+    set total [expr {$total + $power}]
   }
   return [expr {1000.0 * $total}]
 }
 
-if {[given CHANNEL_POWER_MW]} {
-  set channel_mw     $::env(CHANNEL_POWER_MW)
-  set channel_source "given as CHANNEL_POWER_MW"
-} else {
-  set channel_mw     [read_report $::env(CHANNEL_POWER_RUN)]
-  set channel_source $::env(CHANNEL_POWER_RUN)/report.json
-}
-if {[given TOP_POWER_MW]} {
-  set top_mw     $::env(TOP_POWER_MW)
-  set top_source "given as TOP_POWER_MW"
-} else {
-  set top_run_mw [read_report $::env(TOP_POWER_RUN)]
-  set top_mw     [top_own_power $::env(TOP_POWER_RUN)]
-  set top_source $::env(TOP_POWER_RUN)/power/instances.tsv
-}
-foreach value [list $channel_mw $top_mw] {
-  if {![string is double -strict $value] || $value <= 0} {
-    utl::error FLW 426 "workload power '$value' is not a positive figure in mW"
-  }
-}
-set target_mw [expr {$power_scale * ($top_mw + $partition_count * $channel_mw)}]
+set channel_run   $::env(CHANNEL_POWER_RUN)
+set top_run       $::env(TOP_POWER_RUN)
+set channel_watts [read_instances $channel_run]
+set top_watts     [dict filter [read_instances $top_run] script {name power} {
+  expr {![regexp {^u_chan[0-9]+$} $name]}
+}]
+set channel_mw    [total_mw $channel_watts]
+set top_mw        [total_mw $top_watts]
+set top_run_mw    [read_report $top_run]
+set target_mw     [expr {$power_scale * ($top_mw + $partition_count * $channel_mw)}]
 
 puts [format "%-16s %10s   %s" power mW source]
-puts [format "%-16s %10.2f   %s" partition $channel_mw $channel_source]
-if {[info exists top_run_mw]} {
-  puts [format "%-16s %10.2f   %s" "top run" $top_run_mw $::env(TOP_POWER_RUN)/report.json]
-}
-puts [format "%-16s %10.2f   %s" "top own" $top_mw $top_source]
+puts [format "%-16s %10.2f   %s" partition $channel_mw $channel_run/power/instances.tsv]
+puts [format "%-16s %10.2f   %s" "top run" $top_run_mw $top_run/report.json]
+puts [format "%-16s %10.2f   %s" "top own" $top_mw $top_run/power/instances.tsv]
 puts [format "%-16s %10.2f   %.2f x (%.2f + %d x %.2f)" "die target" $target_mw \
   $power_scale $top_mw $partition_count $channel_mw]
+
+# The tables must add up to the runs' own figures.
+foreach {label table_mw run_mw} [list partition $channel_mw [read_report $channel_run] \
+                                      "top run" [expr {$top_mw + $partition_count * $channel_mw}] $top_run_mw] {
+  if {abs($table_mw / $run_mw - 1.0) > 0.001} {
+    utl::error FLW 426 [format "%s: instance table gives %.3f mW, report %.3f mW" $label $table_mw $run_mw]
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Flat die
@@ -115,9 +114,12 @@ if {![file exists $flat_db]} {
   utl::error FLW 427 "$flat_db does not exist"
 }
 read_db $flat_db
-read_libraries slow
+read_libraries typ
 read_sdc [sdc_file func]
 set block [ord::get_db_block]
+
+set supply_volts [sta::OperatingConditions_voltage [sta::default_operating_conditions]]
+set drop_limit_mv [expr {1000.0 * $drop_share * $supply_volts}]
 
 # ----------------------------------------------------------------------------
 # Grid resistance
@@ -135,70 +137,78 @@ puts [format "%-10s %12s %12s" layer database kit]
 foreach layer [[ord::get_db_tech] getLayers] {
   set kit_layer [$kit_tech findLayer [$layer getName]]
   if {$kit_layer eq "NULL" || [$kit_layer getResistance] <= 0} continue
-  set ohms [$kit_layer getResistance]
-  switch [$layer getType] {
-    ROUTING {
-      puts [format "%-10s %12.4f %12.4f   ohm per square" [$layer getName] [$layer getResistance] $ohms]
-      set_layer_rc -layer [$layer getName] -resistance [expr {$ohms / [$layer getWidth] * [$block getDbUnitsPerMicron] / 1000.0}]
-    }
-    CUT {
-      puts [format "%-10s %12.4f %12.4f   ohm per cut" [$layer getName] [$layer getResistance] $ohms]
-      set_layer_rc -via [$layer getName] -resistance [expr {$ohms / 1000.0}]
-    }
-  }
+  set unit [expr {[$layer getType] eq "CUT" ? "ohm per cut" : "ohm per square"}]
+  puts [format "%-10s %12.4f %12.4f   %s" [$layer getName] [$layer getResistance] [$kit_layer getResistance] $unit]
+  $layer setResistance [$kit_layer getResistance]
 }
 
 # ----------------------------------------------------------------------------
-# Activity
+# Instance power
 # ----------------------------------------------------------------------------
-# One global activity (transitions per clk_core period, duty 0.5) sets every
-# data net, and the clocks toggle at their SDC periods. Die power is close to
-# linear in the activity, so a line through 0 and 1 gives the start, and
-# secant steps finish it.
-proc die_power_mw {activity} {
-  set_power_activity -global -activity $activity -duty 0.5
-  return [expr {1000.0 * [lindex [sta::design_power [sta::cmd_scene]] 3]}]
-}
-
-set low_activity  0.0
-set low_mw        [die_power_mw $low_activity]
-set high_activity 1.0
-set high_mw       [die_power_mw $high_activity]
-if {$target_mw <= $low_mw} {
-  utl::error FLW 428 [format "target %.2f mW is below the die's %.2f mW at zero data activity" $target_mw $low_mw]
-}
-
-for {set step 0} {$step < 4} {incr step} {
-  set activity [expr {$low_activity + ($target_mw - $low_mw) * ($high_activity - $low_activity) / ($high_mw - $low_mw)}]
-  set die_mw   [die_power_mw $activity]
-  if {abs($die_mw / $target_mw - 1.0) < 0.001} break
-  set low_activity  $high_activity
-  set low_mw        $high_mw
-  set high_activity $activity
-  set high_mw       $die_mw
-}
-if {abs($die_mw / $target_mw - 1.0) > 0.01} {
-  utl::error FLW 429 [format "activity %.4f gives %.2f mW, not the target %.2f mW" $activity $die_mw $target_mw]
-}
-utl::info FLW 430 [format "global activity %.4f, duty 0.5: die power %.2f mW at the slow corner (target %.2f mW)" \
-  $activity $die_mw $target_mw]
-
-# Power of each partition and of the top's own cells at that activity
-set groups [dict create]
-set scene  [sta::cmd_scene]
-foreach inst [get_cells *] {
+# Every listed instance must be found in the flat die, once per partition.
+# An instance that no table lists must be a physical cell without signal
+# pins (filler, tap, decap).
+set scene    [sta::cmd_scene]
+set groups   [dict create]
+set matched  [dict create]
+set unlisted [dict create]
+foreach inst [$block getInsts] {
+  set name  [string map {\\ {}} [$inst getName]]
   set group top
-  regexp {^(u_chan[0-9]+)/} [get_full_name $inst] -> group
-  set power [expr {1000.0 * [lindex [sta::instance_power $inst $scene] 3]}]
-  if {[dict exists $groups $group]} {
-    set power [expr {[dict get $groups $group] + $power}]
+  set table $top_watts
+  set key   $name
+  if {[regexp {^(u_chan[0-9]+)/(.*)$} $name -> group key]} {
+    set table $channel_watts
   }
-  dict set groups $group $power
+  if {![dict exists $table $key]} {
+    set signal 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isSpecial] && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        set signal 1
+      }
+    }
+    if {$signal} {
+      fail "$name has signal pins and no power figure"
+    }
+    dict incr unlisted [[$inst getMaster] getName]
+    continue
+  }
+  set watts [expr {$power_scale * [dict get $table $key]}]
+  psm::set_inst_power $inst $scene $watts
+  dict incr matched $group
+  if {![dict exists $groups $group]} {
+    dict set groups $group 0.0
+  }
+  dict set groups $group [expr {[dict get $groups $group] + 1000.0 * $watts}]
 }
-puts [format "%-16s %10s" group mW]
+
+set partitions [lsearch -all -inline -regexp [dict keys $groups] {^u_chan}]
+if {[llength $partitions] != $partition_count} {
+  fail "the flat die holds [llength $partitions] partitions, $partition_count expected"
+}
+foreach group [concat top $partitions] {
+  set listed [dict size [expr {$group eq "top" ? $top_watts : $channel_watts}]]
+  set found  [expr {[dict exists $matched $group] ? [dict get $matched $group] : 0}]
+  if {$found != $listed} {
+    fail "$group holds $found of the $listed instances in its power table"
+  }
+}
+
+set die_mw 0.0
+puts [format "%-16s %10s %10s" group instances mW]
 foreach group [lsort [dict keys $groups]] {
-  puts [format "%-16s %10.2f" $group [dict get $groups $group]]
+  puts [format "%-16s %10d %10.2f" $group [dict get $matched $group] [dict get $groups $group]]
+  set die_mw [expr {$die_mw + [dict get $groups $group]}]
 }
+puts [format "%-16s %10d" unlisted [tcl::mathop::+ 0 {*}[dict values $unlisted]]]
+dict for {master count} $unlisted {
+  puts [format "  %-30s %8d" $master $count]
+}
+if {abs($die_mw / $target_mw - 1.0) > 0.001} {
+  utl::error FLW 429 [format "instance power adds up to %.2f mW, not the target %.2f mW" $die_mw $target_mw]
+}
+utl::info FLW 430 [format "instance power of both sign-off runs x %.2f: die %.2f mW at %.2f V (target %.2f mW)" \
+  $power_scale $die_mw $supply_volts $target_mw]
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -232,7 +242,6 @@ foreach {net_name layer x y} $source_lines {
   dict lappend configured $net_name [list $layer $x $y]
 }
 
-set supply_volts [sta::OperatingConditions_voltage [sta::default_operating_conditions]]
 set source_size  1.0
 
 proc touches {box x1 y1 x2 y2} {

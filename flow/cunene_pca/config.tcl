@@ -98,8 +98,11 @@ set rail_width           0.44
 # 5 um wide. The first flat run of the assembled
 # die dropped 37 mV against 24 mV, most of it along 5 um band straps from the
 # taps at W/6 and 5W/6 to the nearest channel, so the bands and the strip's
-# TopMetal1 were widened and the taps reach into the mesh.
-set vertical_strap       {10.00  4.00     7}
+# TopMetal1 were widened and the taps reach into the mesh. The TopMetal1
+# pairs are 3 um apart: at 4 um each VSS strap stood 3.2 um from the next
+# partition's TopMetal1 obstruction, pdngen dropped it over the partitions'
+# height, and the flat die's VSS dropped 32.9 mV (run T17).
+set vertical_strap       {10.00  3.00     7}
 set horizontal_strap     {10.00  15.00    50.00}
 set band_strap           {10.00  5.00}
 set edge_strap_offset    5.00

@@ -106,6 +106,37 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 # The taps below are the only supply pins.
 pdngen -dont_add_pins
 
+# Each band and channel must hold a TopMetal1 strap of each net over the
+# partitions' full height, because the north taps reach the partitions
+# through them alone. pdngen drops a strap there without a message when it
+# stands too close to a partition's TopMetal1 obstruction.
+set partition_y1 [[lindex $partitions 0] getBBox]
+set partition_y2 [$partition_y1 yMax]
+set partition_y1 [$partition_y1 yMin]
+set gap_x1 [$die xMin]
+foreach inst [concat $partitions {{}}] {
+  set gap_x2 [expr {$inst eq {} ? [$die xMax] : [[$inst getBBox] xMin]}]
+  foreach net_name {VDD VSS} {
+    set found 0
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} continue
+        if {[$box xMin] >= $gap_x1 && [$box xMax] <= $gap_x2 &&
+            [$box yMin] <= $partition_y1 && [$box yMax] >= $partition_y2} {
+          set found 1
+        }
+      }
+    }
+    if {!$found} {
+      utl::error FLW 67 [format "no %s TopMetal1 strap runs beside the partitions between x = %.2f and %.2f um" \
+        $net_name [microns $gap_x1] [microns $gap_x2]]
+    }
+  }
+  if {$inst ne {}} {
+    set gap_x1 [[$inst getBBox] xMax]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Supply taps
 # ----------------------------------------------------------------------------

@@ -1,16 +1,13 @@
 # ----------------------------------------------------------------------------
 # flat_ir.mk : flat IR drop of the assembled die
 # ----------------------------------------------------------------------------
-# TOP_POWER_MW or CHANNEL_POWER_MW (mW) stand in for a level's sign-off run
-# that does not exist yet, and the log names the figure as given.
+# The power of every cell comes from its level's sign-off run.
 
 FLAT_IR_DIR       ?= build/flat_ir
 TOP_DB            ?= build/cunene_pca/6_final.odb
 CHANNEL_DB        ?= build/pca_channel/6_final.odb
 TOP_POWER_RUN     ?= build/signoff/cunene_pca
 CHANNEL_POWER_RUN ?= build/signoff/pca_channel
-TOP_POWER_MW      ?=
-CHANNEL_POWER_MW  ?=
 FLAT_IR_SIGNOFF   ?= signoff/cunene_pca.toml
 
 FLAT_IR_DB        := $(FLAT_IR_DIR)/flat_die.odb
@@ -19,8 +16,7 @@ FLAT_IR_FAULTS    := $(FLAT_IR_DIR)/faults
 
 # Both scripts read the top's settings, whatever LEVEL is.
 FLAT_IR_LEVEL     := LEVEL=cunene_pca BUILD_DIR=build/cunene_pca FLOW_CONFIG=flow/cunene_pca/config.tcl
-FLAT_IR_POWER     := CHANNEL_POWER_RUN=$(CHANNEL_POWER_RUN) TOP_POWER_RUN=$(TOP_POWER_RUN) \
-                     CHANNEL_POWER_MW=$(CHANNEL_POWER_MW) TOP_POWER_MW=$(TOP_POWER_MW)
+FLAT_IR_POWER     := CHANNEL_POWER_RUN=$(CHANNEL_POWER_RUN) TOP_POWER_RUN=$(TOP_POWER_RUN)
 
 .PHONY: check-flat-ir check-flat-ir-faults
 
@@ -42,9 +38,11 @@ check-flat-ir: $(FLAT_IR_DB)
 # Each broken input must stop its check with the error named beside it: a
 # top cell that takes a partition cell's name, a partition cell with a
 # floating VDD pin, the die without its north taps, every tap moved off the
-# grid, and feed points named off the grid.
+# grid, feed points named off the grid, a partition cell missing from the
+# flat die, and a logic cell that no power table lists.
 flat_ir_build_faults := name_clash:TOP_DB:FLW-0410 floating_supply:CHANNEL_DB:FLW-0040
-flat_ir_check_faults := north_taps:3_sources_on_3_taps off_grid:is_off_the_grid off_grid_points:is_off_the_grid
+flat_ir_check_faults := north_taps:3_sources_on_3_taps off_grid:is_off_the_grid off_grid_points:is_off_the_grid \
+                        missing_instance:instances_in_its_power_table unlisted_cell:has_signal_pins_and_no_power_figure
 
 check-flat-ir-faults: $(FLAT_IR_DB)
 	@mkdir -p $(FLAT_IR_FAULTS)
