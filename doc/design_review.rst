@@ -73,7 +73,7 @@ the run that decided it.
      - The TopMetal1 run inside a partition was measured at neither level.
      - Top grid carries vertical current on its own TopMetal1; partition sources at the TopMetal2 crossings; flat IR as a check.
      - partition IR with crossing sources; flat IR of the die
-     - closed: the partition's IR run is fed at the crossing points and drops 0.085% (run P11); the flat run of the routed die drops 8.47 mV (VDD) and 8.35 mV (VSS) at 1.25 times peak power against 24 mV (run T6)
+     - closed: the partition's IR run is fed at the crossing points and drops 0.039% (run P19). The flat run with each cell at 1.25 times its sign-off power found the channels' VSS straps missing over the partitions (32.90 mV on T17); with them restored the die drops 20.64 mV (VDD) and 20.11 mV (VSS) against 24 mV (run T18), more than the levels' shares add up to
    * - B3
      - medium
      - North and south taps at the same x: the inner net's stub crossed the other net's outer strap.
@@ -133,22 +133,22 @@ the run that decided it.
      - The partition height did not follow from the plan's own formula: 1,049,563 um2 over 878.4 um of core width is about 1,195 um, where 1,232 um of core was built, and the strip kept a 9% repair allowance where placement used 6%. Both levels stood about 3% over the specification's utilization (50.4% and 52.5% placed).
      - Outline derived again from the frozen netlist's placed areas: 317 rows of partition core (880.32 x 1,205.82 um) and a 167-row strip (3,670.08 x 1,905.12 um); die-area goals of 1,061,600 and 6,992,000 um2 in sign-off; the target check holds placed utilization to one point.
      - sign-off ``goals`` at both levels; ``make check-targets``, which fails on P16's placed database (50.4% against 51.0 to 53.0%)
-     - closed: P18 (51.9% placed, 1,061,507 um2) and T17 (53.7% placed, 6,991,943 um2) pass the sign-off goals and the target check, SIGNOFF PASS at both levels
+     - closed: P18 and P19 (51.9% placed, 1,061,507 um2) and T17 and T18 (53.7% placed, 6,991,943 um2) pass the sign-off goals and the target check, SIGNOFF PASS at both levels
    * - R2
      - medium
      - The clock ECO held the top's sinks in a window of fixed times (2.35 to 2.92 ns). Once the tree moved, clk_core skew across the hierarchy rose to 0.790 ns against 0.8 ns (run T15).
      - The window follows from the routed tree in each round: it ends at the latest sink or partition register and starts where the early arrival lies 0.72 ns below that end (0.55 ns for clk_link).
      - ``make check-clock-tree`` at slow and fast, 0.75 ns or less in both domains
-     - closed: clk_core 0.694 ns and clk_link 0.637 ns at slow, 0.354 and 0.307 ns at fast, insertion 2.886 and 2.193 ns (run T17)
+     - open: T17 met it (clk_core 0.694 ns, clk_link 0.637 ns at slow). T18, the release build, gives clk_core 0.759 ns and clk_link 0.641 ns at slow (0.347 and 0.295 ns at fast, insertion 2.982 and 2.213 ns), within the specification's 0.8 ns; its earliest sink, ``u_tick_gen.radius_pin[4]_reg`` at 2.224 ns, lies below the clock ECO's window and was not moved
    * - R3
      - medium
      - The partition's constraints left removal of rst_core_n unchecked as if the release were asynchronous, but the release comes from the top's synchronizer on clk_core.
      - Recovery and removal are clocked checks on the partition's reset port in func; the flat timing lists recovery and removal of every reset pin of both levels.
      - sign-off ``slack`` of the partition; ``make check-flat-timing`` (reset section), which fails when removal is taken off the reset pins (fault ``reset_removal``)
-     - closed: partition SIGNOFF PASS (run P18); flat timing of run T17 passes in both modes at both corners, worst recovery 1.622 ns and removal 0.277 ns
+     - closed: partition SIGNOFF PASS (runs P18 and P19); flat timing passes in both modes at both corners, worst recovery 1.622 ns and removal 0.277 ns in T17, 1.748 ns and 0.333 ns in T18
    * - R4
      - medium
      - The sign-off command does not see antenna violations on nets that cross a partition's edge, and the kit's deck counts a driver that only a higher metal joins.
      - A stricter copy of the kit's antenna deck, made at run time, runs on the top's final GDS (``make check-antenna-strict``), and nets over a ratio of 220 are fixed in the flow.
      - ``make check-antenna-strict``, which fails on a marker over 220 (``make check-antenna-strict-faults``)
-     - closed: T17 passes, worst ratio 198.5 and none over 200 (954 gates over 100); T15 passed at 199.2. The working checkout's build T16 failed at 243.2 on a tie net into a partition SRAM's BIST address, a build that the clean clones do not repeat
+     - closed: T18 passes with one gate over 200, the threshold SRAM's A_ADDR[6] at 205.0, which stands with its reason in run record "Release 1.0"; T17 passed at 198.5 and T15 at 199.2. The working checkout's build T16 failed at 243.2 on a tie net into a partition SRAM's BIST address, a build that the clean clones do not repeat

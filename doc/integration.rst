@@ -10,9 +10,9 @@ The count streams enter on the south edge. The radius word, both links,
 clocks, resets and test controls use the north edge, and the supplies enter
 through twelve TopMetal2 taps on the north and south edges.
 
-The figures in this document come from run T15 of the top, built on run P16
-of the partition by ``make signoff`` from commit 0a5c18f (run record
-"Repeatable builds and the third rebuild"). A figure from another run names
+The figures in this document are those of release 1.0: run T18 of the top,
+built on run P19 of the partition by ``make signoff`` from a clean clone of
+commit b5fdee6 (run record "Release 1.0"). A figure from another run names
 it. Figures of power, supply current, IR drop and electromigration rest on
 the typical corner alone and on the kit's SRAM models, and are estimates.
 
@@ -40,18 +40,18 @@ sites and rows. No cell and no wire below TopMetal2 lies inside it, and
 rows stop one row short of it on every side, so that no rail or rail via
 touches it.
 
-The square of run T15 is given below.
+The square of run T18 is given below.
 
 =================  ==========================  =========================
 Quantity           x (um)                      y (um)
 =================  ==========================  =========================
-extent             1,148.16 to 1,298.40        1,519.56 to 1,674.54
+extent             1,148.16 to 1,298.40        1,477.98 to 1,632.96
 size               150.24                      154.98
-centre             1,223.28                    1,597.05
+centre             1,223.28                    1,555.47
 =================  ==========================  =========================
 
 The block's use of each layer inside the square is listed below, as found
-in the final DEF of run T15.
+in the final database of run T18.
 
 ==================  ============================================================
 Layer               Inside the keep-out
@@ -59,12 +59,12 @@ Layer               Inside the keep-out
 Metal1 to Metal5    free, blocked for the block's placer and router
 TopMetal1           free, the top's straps are cut round it
 TopMetal2           seven grid straps, 10 um wide, crossing from west to east,
-                    VDD centred at y = 1,523.49, 1,574.30, 1,625.11 and
-                    1,675.92 um and VSS at 1,548.49, 1,599.30 and 1,650.11 um
+                    VDD centred at y = 1,474.08, 1,524.94, 1,575.80 and
+                    1,626.66 um and VSS at 1,499.08, 1,549.94 and 1,600.80 um
 ==================  ============================================================
 
-The first and last straps cover only part of the square. Between straps
-TopMetal2 leaves gaps of 15.00 to 15.81 um. The monitor can take VDD and
+The first strap covers only part of the square. Between straps TopMetal2
+leaves gaps of 15.00 to 15.86 um. The monitor can take VDD and
 VSS from the straps through TopVia2 onto its own TopMetal1. The block
 provides no route out of the square for the monitor's signals, and none was
 planned or checked.
@@ -90,7 +90,7 @@ SRAMs (kit)      Metal1 to Metal4                 supply pins on Metal4
 The chip can route nothing over the block. TopMetal2 is the kit's top
 routing layer and carries the block's grid across the whole outline, and
 the abstract obstructs every layer from Metal1 to TopMetal2 over the
-outline. Sign-off of T15 counts no signal wire on TopMetal1 or TopMetal2.
+outline. Sign-off of T18 counts no signal wire on TopMetal1 or TopMetal2.
 The chip connects only to the Metal4 pins from outside the outline and to
 the TopMetal2 taps.
 
@@ -99,11 +99,13 @@ the TopMetal2 taps.
 ===========
 
 The top's grid carries vertical current on TopMetal1 pairs (10 um straps
-4 um apart) at a pitch of a seventh of the partition pitch, in the edge
-bands, in the channels and in the strip. Horizontal TopMetal2 pairs (10 um
-straps 15 um apart) cross the whole die and join the partitions' TopMetal1
-supply pins through TopVia2. In T15 they stand at a pitch of 50.81 um in 37
-pairs, stretched to fill the die between the band pairs. The south and north
+3 um apart) at a pitch of a seventh of the partition pitch, in the edge
+bands, in the channels and in the strip. Every band and channel holds a
+strap of each net over the partitions' full height. Horizontal TopMetal2
+pairs (10 um straps 15 um apart) cross the whole die and join the
+partitions' TopMetal1 supply pins through TopVia2. In T18 they stand at a
+pitch of 50.86 um in 36 pairs, stretched to fill the die between the band
+pairs. The south and north
 bands each hold a TopMetal2 pair of 10 um straps 5 um apart, 5 um from the
 die edge, with VDD outermost in the south and VSS outermost in the north.
 
@@ -117,48 +119,55 @@ the edge band.
 .. include:: integration_pins.rst
    :start-after: .. supply-taps
 
-The current of each tap at peak power is given below (estimate). It was
-summed from the sign-off IR solution of T15, at the typical corner and
-1.20 V for the peak workload's 184.8 mW, as the current that leaves each
-tap's 16 x 16 um source area at the die edge. Each net's taps add up to
-154.0 mA.
+The current of each tap at 1.25 times peak power is given below
+(estimate). It was summed from the top's sign-off IR solution of T18, at
+the typical corner and 1.20 V, as the current that leaves each tap's
+16 x 16 um source area at the die edge, and scaled by 1.2495 from the run's
+184.00 mW to 1.25 times the peak workload's 183.92 mW. Each net's taps add
+up to 191.5 mA.
 
 ==========  =====  ============  ============
 Site        Edge   VDD (mA)      VSS (mA)
 ==========  =====  ============  ============
-W/6         south  32.1          37.2
-W/2         south  41.6          43.8
-5W/6        south  36.7          34.4
-W/6         north  13.4          13.2
-W/2         north  14.5          14.2
-5W/6        north  15.8          11.2
+W/6         south  39.84         46.24
+W/2         south  51.84         54.61
+5W/6        south  45.82         42.67
+W/6         north  16.61         16.45
+W/2         north  17.88         17.59
+5W/6        north  19.52         13.95
 ==========  =====  ============  ============
 
 The south taps carry about three quarters of the current, because the
-partitions stand along the south edge. At 1.25 times peak power the
-heaviest tap carries 54.7 mA, against 153.6 mA for 60% of the TopMetal2 DC
-limit over 16 um (Cunene-PCA implementation plan, section 8).
+partitions stand along the south edge. The heaviest tap carries 54.6 mA,
+against 153.6 mA for 60% of the TopMetal2 DC limit over 16 um (Cunene-PCA
+implementation plan, section 8).
 
 The drop limit is 2% of 1.20 V (24 mV) per rail at 1.25 times peak power,
-counted from the taps. It is shared as 0.6% inside a partition and 1.0% in
-the top. The measured drops are listed below (estimates).
+counted from the taps. The plan shares it as 0.6% inside a partition and
+1.0% in the top. The measured drops are listed below (estimates).
 
 ==============================  ==============  =====================  =========
 Drop                            Limit           Measured               Run
 ==============================  ==============  =====================  =========
-partition, its own share        0.6%            0.085%                 P16
-top, its own share              1.0%            0.43% (5.17 mV VDD,    T15
-                                                4.80 mV VSS)
-flat die, 1.25 x peak power     24 mV           8.41 mV VDD,           T15, P16
-                                                8.45 mV VSS
+partition, its own share        0.6%            0.039%                 P19
+top, its own share              1.0%            0.43% (5.18 mV VDD,    T18
+                                                4.79 mV VSS)
+flat die, 1.25 x peak power     24 mV           20.64 mV VDD,          T18, P19
+                                                20.11 mV VSS
 ==============================  ==============  =====================  =========
 
-The block therefore takes 8.45 mV (0.70%) of the 24 mV budget, with ideal
-sources at its taps. If the chip holds the same 2% from its own supply to
-every cell, its grid may drop at most 15.5 mV up to the taps at that power.
-The flat figure spreads 1.25 times the sign-off power over the die with one
-global activity at the slow corner, so it places more of the power in the
-top's strip than the sign-off runs do.
+The flat run gives each cell 1.25 times its power in its level's sign-off
+run and solves the assembled die from its twelve taps, with ideal sources
+of 1 um at the die edge. Its worst drops lie in the partitions, 200 to
+260 um below their north edge, and exceed the sum of the two levels' own
+figures, because neither level's run sees the other's grid (run record
+"Flat IR at the sign-off power"). The block therefore takes 20.64 mV
+(1.72%) of the 24 mV budget. If the chip holds the same 2% from its own
+supply to every cell, its grid may drop at most 3.3 mV up to the taps at
+that power. The drop map of the hand-off set is shown below.
+
+.. image:: images/cunene_pca_ir_drop.png
+   :width: 500
 
 
 5. Clocks
@@ -174,7 +183,7 @@ must treat them as asynchronous.
 
 The insertion delays below run from the clock pin to the register and SRAM
 clock pins of the whole block, partitions included, in the flat sessions of
-T15 in ``func``. The mean is the sign-off figure over the top's own
+T18 in ``func``. The mean is the sign-off figure over the top's own
 registers, taken midway between early and late arrival, and it is the
 reference of the port budgets in section 6. The typical corner was not
 timed across the hierarchy.
@@ -182,17 +191,17 @@ timed across the hierarchy.
 ==============  ==================  ==============  ============  ==========  ============
 Clock           Corner              Earliest (ns)   Latest (ns)   Skew (ns)   Mean (ns)
 ==============  ==================  ==============  ============  ==========  ============
-``clk_core``    slow_1p08V_125C     2.138           2.928         0.790       2.498
-``clk_core``    typ_1p20V_25C       not timed       not timed     not timed   1.592
-``clk_core``    fast_1p32V_m40C     0.934           1.278         0.344       1.084
-``clk_link``    slow_1p08V_125C     1.656           2.137         0.481       1.832
-``clk_link``    typ_1p20V_25C       not timed       not timed     not timed   1.161
-``clk_link``    fast_1p32V_m40C     0.710           0.941         0.231       0.787
+``clk_core``    slow_1p08V_125C     2.224           2.982         0.759       2.547
+``clk_core``    typ_1p20V_25C       not timed       not timed     not timed   1.628
+``clk_core``    fast_1p32V_m40C     0.970           1.316         0.347       1.112
+``clk_link``    slow_1p08V_125C     1.572           2.213         0.641       1.802
+``clk_link``    typ_1p20V_25C       not timed       not timed     not timed   1.142
+``clk_link``    fast_1p32V_m40C     0.652           0.947         0.295       0.773
 ==============  ==================  ==============  ============  ==========  ============
 
 The chip balances its own registers against the mean. The port registers
-lie within 0.150 ns (``clk_core``) and 0.203 ns (``clk_link``) of it at
-slow, and within 0.065 and 0.109 ns at fast.
+lie within 0.229 ns (``clk_core``) and 0.282 ns (``clk_link``) of it at
+slow, and within 0.090 and 0.123 ns at fast.
 
 
 6. Port budgets
@@ -261,7 +270,7 @@ the first after the core reset's synchronizer releases.
 Every flop is a scan flop, and every chain stays within one clock domain
 and one partition. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and
 no chain inverts its data. The chains are listed below, with lengths from
-the chain description of T15.
+the chain description of T18.
 
 ============  ===================================  ==========  ================  ======
 Chains        Owner                                Clock       Length            Pins
@@ -283,7 +292,7 @@ Signal                            func          shift         capture
 ================================  ============  ============  ============
 ``scan_en``                       0             1             0
 ``test_mode``                     0             1             1
-``rst_core_n``, ``rst_link_n``    functional    1             not specified
+``rst_core_n``, ``rst_link_n``    functional    1             1
 clock period                      7.518 and     40 ns on      not timed
                                   10.0 ns       both clocks
 ================================  ============  ============  ============
@@ -292,7 +301,7 @@ Clock gates take their test enable from ``scan_en``, so every gated branch
 clocks while the chains shift. The SRAMs are not in the chains, and their
 BIST inputs are tied inactive. Shift is timed at 40 ns (25 MHz) on both
 clocks at slow and fast, and a shift through all 31 chains of the routed
-T15 netlist passed in simulation on the kit's cell models. Capture is not a
+T18 netlist passed in simulation on the kit's cell models. Capture is not a
 timed mode and was not simulated.
 
 
@@ -319,14 +328,22 @@ parasitics          ``cunene_pca_slow.spef``,               one corner each, as 
                     ``cunene_pca_fast.spef``
 constraints         ``cunene_pca_func.sdc``,                one mode each, ``func`` and ``shift``
                     ``cunene_pca_shift.sdc``
-scan description    ``cunene_pca.chains``                   order of the flops in every chain
-IR and EM reports   see below                               drop and current density at the typical corner
+scan description    ``cunene_pca_scan.txt``,                chains with their ports, clock, edge and length, the
+                    ``cunene_pca.chains``                   control values and shift rate; order of every chain
+IR drop report      ``cunene_pca_ir.txt``,                  drop of the die at 1.25 times peak power, each level's
+                    ``cunene_pca_ir_drop.png``              share, tap currents; drop map
+EM report           ``cunene_pca_em.txt``                   worst current density of every supply layer and via
+                                                            layer against 60% of the LEF's DC limit
+manifest            ``manifest.txt``                        every file with its kind, corner or mode, size and
+                                                            SHA-256
 ==================  ======================================  ======================================================
 
-T15's hand-off set holds the first twelve files, and its check passed. Its
-IR and electromigration results were not part of that set and are in
-``build/signoff/cunene_pca/ir``, ``build/flat_ir`` and
-``build/cunene_pca/reports/em.txt`` of the build.
+``make handoff-all`` writes both levels' sets and ``build/handoff/manifest.txt``,
+which also names the commit, the final databases and the sign-off, flat IR
+and electromigration runs that the reports rest on. The release's set was
+written in the ``make signoff`` of b5fdee6 from the final databases of T18
+and P19, with no stage rebuilt, and each level's set check
+(``handoff_check.txt``) passed.
 
 The figures that rest on a typical-only or abstract model are listed below.
 
@@ -340,40 +357,36 @@ slow and fast parasitics             the kit's extraction rules are nominal only
 timing at the fast corner            the kit's SRAM fast view is fast_1p32V_m55C, against the cells'
                                      fast_1p32V_m40C
 top-level LVS                        partitions and SRAMs as black boxes. The partition passed its
-                                     own LVS in P16, and the kit's SRAMs were not checked inside
+                                     own LVS in P19, and the kit's SRAMs were not checked inside
 top-level sign-off timing            partitions as their Liberty views. The flat sessions read the
                                      partitions' netlist and SPEF, at slow and fast only
-block timing model                   written from the routed database, with the clock arcs of
-                                     section 10
+block timing model                   written from the routed database, with minimum and maximum
+                                     clock tree arcs on both clock pins (``clk_core`` 2.166 to
+                                     2.807 ns in the slow view)
 ===================================  ================================================================
 
 
 10. Limitations and open items
 ==============================
 
-The open items below are those of Cunene-PCA, section 1 (State), and those
-found for integration.
+The open items below are the known limitations of Cunene-PCA, section 1
+(Release 1.0), and those found for integration.
 
-- No ``make signoff`` from a clean checkout has yet passed every step. The
-  one from 0a5c18f, which built P16 and T15, failed only the partition's
-  record check against a build made before the fixed environment, and the
-  top's level check that reads it. Whole sign-off runs of P16 and T15 at
-  commit 3af902b passed.
-- The ``clk_core`` skew across the hierarchy is 0.790 ns in T15, against
+- The ``clk_core`` skew across the hierarchy is 0.759 ns at slow, against
   the limit of 0.8 ns, so a change that moves the tree can take it over.
-- The top's build was not repeated. Its repeatability rests on the fixed
-  environment and on a second build of the partition that gave the same
-  views.
-- The top holds 29,493 cells of its own, 2.5 times the plan, because the
-  merge keeps its line buffers and result queues in flops. The sign-off
-  command passes up to 1.5 times the locked figure of 24,000, while the
-  locked limits call 24,000 the ceiling.
+- The flat IR drop of the die takes 1.72% of the 2% budget, so the chip's
+  grid may drop at most 3.3 mV up to the taps at 1.25 times peak power.
+  The drop rests on the typical corner's power and on ideal sources at the
+  taps.
+- One gate stands at a strict antenna ratio of 205.0 against 200, the
+  threshold SRAM's ``A_ADDR[6]``, with its reason in run record "Release
+  1.0". The kit's own deck passes it.
+- The top holds 29,510 cells of its own, 2.5 times the first estimate,
+  because the merge keeps its line buffers and result queues in flops. The
+  locked limits give the 29,500 cells measured at RTL freeze as the
+  corrected plan.
 - Mutants that no test at the ports reaches are listed with their reasons
   in run record "Bench and mutants, a32d043".
-- The next build lowers the north strip for an outline of 3,670.08 x
-  1,905.12 um. Its abstract replaces the pin and tap tables
-  (``make integration-pins``), and the keep-out, strap, tap current and
-  clock figures of T15 must then be taken again.
 - The abstract obstructs every layer over the whole outline, keep-out
   included. A chip flow that places the monitor from the abstract must cut
   that obstruction over the square first.
@@ -381,8 +394,5 @@ found for integration.
   (``/opt/signoff/sdc.tcl``) for the mean clock arrival. A chip timing
   session without it cannot read them and must give each budget's clock
   reference in its own terms.
-- The timing models give ``clk_core`` a ``max_clock_tree_path`` rise arc
-  below its ``min_clock_tree_path`` arc (1.074 against 2.195 ns in the slow
-  view), so the chip must balance on section 5 and not on those arcs.
 - Capture with ``test_mode`` at 1 is neither timed nor simulated, and the
   typical corner has no insertion figures across the hierarchy.

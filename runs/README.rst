@@ -47,6 +47,8 @@ P17    d145aed     pca_channel  ECO        +0.171    0.000      +0.021    0     
 P18    d145aed     pca_channel  ECO        +0.134    0.000      +0.024    0         0      880.32 x 1,205.82       frozen_outline
 T16    858b397     cunene_pca   ECO        +0.118    0.000      +0.078    0         0      3,670.08 x 1,905.12     frozen_outline
 T17    2136d4f     cunene_pca   ECO        +0.247    0.000      +0.069    0         0      3,670.08 x 1,905.12     frozen_outline
+P19    b5fdee6     pca_channel  ECO        +0.134    0.000      +0.024    0         0      880.32 x 1,205.82       release_1_0
+T18    b5fdee6     cunene_pca   ECO        +0.251    0.000      +0.080    0         0      3,670.08 x 1,905.12     flat_ir_power
 =====  ==========  ===========  =========  ========  =========  ========  ========  =====  ======================  ========================
 
 T1 ran on an earlier partition abstract of 790.08 x 1,213.38 um and T2 on the
@@ -103,6 +105,15 @@ command's whole runs, SIGNOFF PASS. T16 is the top in the working checkout
 on P17, with the flow's own figures after the ECO. T17 is the top of the
 clean clone of 858b397 on P18, whose ECO stopped in its second round and
 was run again at commit 2136d4f in the same build folder. T17's figures are the sign-off command's whole run, SIGNOFF PASS.
+
+P19 and T18 are release 1.0, built by ``make signoff`` from a clean clone
+of commit b5fdee6, which passed every step. P19 is the same database as
+P18. T18 is the top with whole TopMetal1 pairs beside the partitions (run
+record "Flat IR at the sign-off power"). Their figures are the sign-off
+command's whole runs in that ``make signoff``, SIGNOFF PASS at both levels,
+and T18's are recorded in ``signoff.csv`` by a run of its own with
+``--record``; ``signoff run --release`` passed on both (run record
+"Release 1.0").
 
 The RTL is frozen at commit 9b15f62, after the result-queue fix and the
 thirteen top core chains; every run from P11 and T6 on is built on it. The bench runs are recorded in ``bench_first_pass`` and ``bench_mutants``.

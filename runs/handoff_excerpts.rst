@@ -1,31 +1,31 @@
 =====================================
-Hand-off reports of runs P16 and T15
+Hand-off reports of release 1.0
 =====================================
 
-The hand-off set of runs P16 and T15 (commit 0a5c18f) was written again by
-``make handoff-all`` from their final databases, with the scan description,
-the electromigration tables, the IR drop report and the manifest that the
-set now holds. The reports rest on the sign-off runs of both levels from the
-``make signoff`` of 0a5c18f, on the electromigration checks of that run and
-on its flat IR run of the assembled die. The lines below are the worst ones
-of each report.
+The hand-off set of release 1.0 was written by ``make handoff-all`` in the
+``make signoff`` of commit b5fdee6, from the final databases of runs P19
+and T18, with no stage rebuilt. The reports rest on the sign-off runs of
+both levels in that ``make signoff``, on its electromigration checks and on
+its flat IR run of the assembled die. The manifest names the commit and
+finds no change to the build inputs. The lines below are the worst ones of
+each report.
 
 1. IR drop
 ==========
 
 The flat run solves the assembled die at 1.25 times the peak workload power
-(230.92 mW at the slow corner's 1.08 V) from the six TopMetal2 taps of each
-rail. Both rails stay near a third of the 24 mV limit. The worst terminals
-lie in the middle of the die, in the partitions' detector bands and the
-south edge of the strip, farthest from both rows of taps.
+(229.90 mW at 1.20 V), with each cell at 1.25 times its own power in its
+level's sign-off run, from the six TopMetal2 taps of each rail. Both rails
+stay below 24 mV. The worst terminals lie in the partitions, 200 to 260 um
+below their north edge.
 
 ::
 
     rail  part       drop (mV)  of 1.2 V     x (um)     y (um)   instance
-    VDD   die             8.41     0.70%    2594.88    1084.86   u_chan2/FILLER_276_1548
-    VDD   top             8.15     0.68%     984.00    1341.90   FILLER_25_2046
-    VSS   die             8.45     0.70%     530.88    1050.84   u_chan0/FILLER_267_1040
-    VSS   top             8.45     0.70%    2027.52    1353.24   FILLER_28_4222
+    VDD   die            20.64     1.72%    1993.44     979.02   u_chan2/FILLER_248_293
+    VDD   top            14.91     1.24%    3656.16      26.46   FILLER_6_7613
+    VSS   die            20.11     1.68%    1416.72    1036.11   u_chan1/clkbuf_leaf_94_clock_band_2_net_regs
+    VSS   top            14.33     1.19%       1.92    1247.40   FILLER_9_0
 
 Each level's own share at peak power, from its sign-off run, is listed
 below.
@@ -33,26 +33,29 @@ below.
 ::
 
     level        rail       drop    share  drop (mV)   worst terminal (um)
-    pca_channel  VDD      0.085%     0.6%       1.02   hold6706 (450.92, 7.24)
-    pca_channel  VSS      0.046%     0.6%       0.56   clkbuf_leaf_36_clock_band_1_net_regs (437.04, 577.95)
-    cunene_pca   VDD      0.431%     1.0%       5.17   u_chan2 (2295.24, 653.94)
-    cunene_pca   VSS      0.400%     1.0%       4.80   u_chan1 (1377.16, 653.94)
+    pca_channel  VDD      0.039%     0.6%       0.47   hold6593 (430.76, 22.36)
+    pca_channel  VSS      0.035%     0.6%       0.42   clkbuf_3_6_0_clock_band_1_net (525.84, 571.17)
+    cunene_pca   VDD      0.432%     1.0%       5.18   u_chan2 (2295.24, 636.93)
+    cunene_pca   VSS      0.399%     1.0%       4.79   u_chan1 (1377.16, 636.93)
 
-The tap currents come from the top's sign-off IR run, scaled by 1.2487 to
-1.25 times peak power. The three south taps carry 72% of VDD and 75% of VSS,
-because the partitions sit along the south edge.
+The flat drop is nearly three times the sum of the shares scaled to 1.25
+times peak power, because neither level's run sees the other's grid (run record "Flat IR at the sign-off
+power").
+
+The tap currents come from the top's sign-off IR run, scaled by 1.2495 to
+1.25 times peak power. The heaviest taps are the south ones at W/2.
 
 ::
 
     rail  edge   near  point (um)              current (mA)   share
-    VDD   south  W/2   (1822.00, 1.00)                51.94   27.0%
-    VDD   all taps, scaled by 1.2487                192.31  100.0%
-    VSS   south  W/2   (1848.00, 1.00)                54.68   28.4%
-    VSS   all taps, scaled by 1.2487                192.31  100.0%
+    VDD   south  W/2   (1822.00, 1.00)                51.84   27.1%
+    VDD   all taps, scaled by 1.2495                191.51  100.0%
+    VSS   south  W/2   (1848.00, 1.00)                54.61   28.5%
+    VSS   all taps, scaled by 1.2495                191.52  100.0%
 
-The drop map of the die is shown below. Each bin of 12.2 um shows its worst
-terminal, grey bins hold no cell terminal (SRAMs and the monitor
-keep-out), and the partition outlines are drawn in black.
+The drop map of the die is shown below. Each bin shows its worst terminal,
+grey bins hold no cell terminal (SRAMs and the monitor keep-out), and the
+partition outlines are drawn in black.
 
 .. image:: ../doc/images/cunene_pca_ir_drop.png
    :width: 600
@@ -61,32 +64,28 @@ keep-out), and the partition outlines are drawn in black.
 ===================
 
 The worst layer of each level, against 60% of the technology LEF's DC limit
-at 1.25 times peak power, is listed below with the top's TopMetal2 taps.
+at 1.25 times peak power, is listed below with the top's TopMetal2.
 
 ::
 
-    pca_channel  Metal1      0.220 mA/um    1.000    0.600    37%  PASS   VDD  (217.50, 628.15) to (217.71, 627.48), 0.26 um wide
-    cunene_pca   Metal1      0.370 mA/um    1.000    0.600    62%  PASS   VDD  (1833.89, 1939.14) to (1833.93, 1939.47), 0.26 um wide
-    cunene_pca   TopMetal2   4.645 mA/um   16.000    9.600    48%  PASS   VSS  (625.00, 25.00) to (633.00, 25.00), 10.00 um wide
+    pca_channel  Metal1      0.155 mA/um    1.000    0.600    26%  PASS   VSS  (364.58, 238.14) to (364.65, 238.63), 0.26 um wide
+    cunene_pca   Metal1      0.407 mA/um    1.000    0.600    68%  PASS   VSS  (628.38, 1860.06) to (628.51, 1859.76), 0.26 um wide
+    cunene_pca   TopMetal2   4.624 mA/um   16.000    9.600    48%  PASS   VSS  (625.00, 25.00) to (633.00, 25.00), 10.00 um wide
 
 3. Scan
 =======
 
 The top's 31 chains shift at 25 MHz (40 ns on both clocks), 29 on
-``clk_core`` and 2 on ``clk_link``, all on the rising edge and none inverted.
-Chains 0 to 15 are the four chains of each partition instance.
+``clk_core`` and 2 on ``clk_link``, all on the rising edge and none
+inverted. Chains 0 to 15 are the four chains of each partition instance
+(675 flops, 673 in the fourth), chains 16 to 28 hold 783 flops (782 in
+chain 28) and chains 29 and 30 hold 424.
 
 4. Open points
 ==============
 
-- The tap currents are the top's sign-off run's, at 1.2 V with each
-  partition's power drawn at its supply pins, because the flat run writes
-  no currents. At the flat run's 1.08 V the same power would draw about
-  214 mA a rail instead of 192 mA.
-- Both sign-off run folders hold the verdict FAIL of their first runs (the
-  partition's record check and the top's level check on it), which the
-  manifest records. Their power and IR checks passed.
-- The set was written from a checkout with uncommitted changes to 13 build
-  inputs, which its manifest lists, and the partition's views were written
-  again with them. The IR and electromigration reports do not read those
-  inputs.
+- The tap currents are the top's sign-off run's, with each partition's
+  power drawn at its supply pins, because the flat run writes no currents.
+- The flat run feeds each tap at a 1 um point at the die edge. Fed at the
+  whole tap pins it drops about 6 mV less on T17's VSS, so the point
+  sources are the more pessimistic model.

@@ -44,13 +44,18 @@ switch $fault {
     }
   }
   off_grid {
-    # Every tap moved 30 um out beyond the die edge that it sits on
+    # Every tap moved out, whole stub and all, to 30 um beyond the die edge
+    # that it sits on
     foreach name {VDD VSS} {
       foreach bpin [[$block findBTerm $name] getBPins] {
         set box [lindex [$bpin getBoxes] 0]
         set layer [$box getTechLayer]
         lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
-        set step [expr {$y2 == [[$block getDieArea] yMax] ? $shift : -$shift}]
+        if {$y2 == [[$block getDieArea] yMax]} {
+          set step [expr {$y2 - $y1 + $shift}]
+        } else {
+          set step [expr {-($y2 - $y1 + $shift)}]
+        }
         odb::dbBox_destroy $box
         odb::dbBox_create $bpin $layer $x1 [expr {$y1 + $step}] $x2 [expr {$y2 + $step}]
       }
