@@ -105,9 +105,9 @@ strap of each net over the partitions' full height. Horizontal TopMetal2
 pairs (10 um straps 15 um apart) cross the whole die and join the
 partitions' TopMetal1 supply pins through TopVia2. In T18 they stand at a
 pitch of 50.86 um in 36 pairs, stretched to fill the die between the band
-pairs. The south and north
-bands each hold a TopMetal2 pair of 10 um straps 5 um apart, 5 um from the
-die edge, with VDD outermost in the south and VSS outermost in the north.
+pairs. The south and north bands each hold a TopMetal2 pair of 10 um
+straps 5 um apart, 5 um from the die edge, with VDD outermost in the south
+and VSS outermost in the north.
 
 VDD and VSS each enter at six TopMetal2 taps, three on the north edge and
 three on the south, near x = W/6, W/2 and 5W/6 of the die width W. Each site

@@ -108,8 +108,12 @@ clean clone of b5fdee6 with its build folder linked to the build of the
 A run with both ``--release`` and ``--record`` is refused ("CI and
 releases compare figures with the record; write it in a run of your
 own"), so T18's figures were recorded by a whole run of their own with
-``--record`` on the same build. P19's figures equal P18's, which stay in
-the file. The release commit changes no build input and no sign-off
+``--record`` on the same build, which ran the kit's extra DRC rules as
+well::
+
+    SIGNOFF PASS cunene_pca: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+P19's figures equal P18's, which stay in the file. The release commit changes no build input and no sign-off
 configuration after b5fdee6: it adds the figures, the documents, the pin
 table, the drop map and the run records.
 
@@ -117,9 +121,10 @@ table, the drop map and the run records.
 ==============
 
 The release runs read the sign-off configuration of b5fdee6, not of the
-release commit, which holds the same files. The kit's extra DRC rules and
-density were not run, as the sign-off command leaves them out for a design
-of over 10,000 cells, and the SRAMs were not checked inside. The four
+release commit, which holds the same files. The release runs leave out the
+kit's extra DRC rules and density for a design of over 10,000 cells; the
+top's extra rules passed in the ``make signoff`` run and in the record run,
+and density was checked in neither. The SRAMs were not checked inside. The four
 mutant survivors of the top's draw (3, 15, 29 and 105) and two of the
 partition's (26 and 92) are the ones listed with their reasons in run
 record "Bench and mutants, a32d043".
