@@ -117,6 +117,15 @@ P19's figures equal P18's, which stay in the file. The release commit changes no
 configuration after b5fdee6: it adds the figures, the documents, the pin
 table, the drop map and the run records.
 
+The hand-off set was then written again by ``make VIEW_SOURCE=6_final
+handoff-all`` on the same build, from a clone at commit 83973c1 with no
+local change, which holds T18's recorded figures and these documents. No
+stage was rebuilt, the set's checks passed in 44 s, and the manifest
+reads::
+
+    commit    83973c170727954a9610d3e125a939311626b3a6
+    changes   none to the build inputs
+
 5. Not checked
 ==============
 
