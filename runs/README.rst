@@ -126,7 +126,8 @@ band) in 7 min 38 s, from commit 609f180 in 9 min 21 s, and from commits
 ff99e35, 3875150 and 36e0624 in 11 min 05 s, 8 min 14 s and 6 min 29 s,
 and from commit c7e5c11 in 9 min 47 s, with sign-off and flow runs sharing
 the machine. With coverage added at both levels it passed from commits
-858b397 in 9 min 31 s and 2136d4f in 13 min 03 s. It ran the lock, design, bench and mutant checks of both
+858b397 in 9 min 31 s and 2136d4f in 13 min 03 s, and for release 1.0
+from cf8a88a in 7 min 34 s and 83973c1 in 7 min 17 s. It ran the lock, design, bench and mutant checks of both
 levels, both levels through placement with every flow check, the target
 check and its planted faults, the partition's scan shift, the four-state
 simulation and the early sign-off run of both placed levels. In a clone the
