@@ -70,11 +70,21 @@ top::
     top        10181     2.224     2.982   0.759  u_tick_gen.radius_pin[4]_reg/CLK / beat_data[14]_reg/CLK
 
 The clock ECO's window for clk_core was 2.514 to 2.994 ns (late arrival)
-in both rounds, and its rounds moved no branch of
-``u_tick_gen.radius_pin[4]_reg``. Why that register's early arrival lies
-below the window in the final database was not found. A change to the
-clock ECO changes the top's build and needs a new ``make signoff``, which
-did not fit into this release.
+in both rounds. In its first round the slew pass moved the leaf buffer
+that clocks ``u_tick_gen.radius_pin[4]_reg`` onto an earlier net, the one
+driven by the repair buffer ``wire28524`` on a level-4 branch, and
+estimated the leaf's latest arrival there at 2.663 ns::
+
+    [INFO FLW-0131] slew     clkbuf_leaf_31_clock_band_0_net_regs/A from clknet_4_2_0_clock_band_0_net_regs to net28507 (53 um) with 0 delay buffers: latest 2.681 to 2.663 ns
+
+A timing session on the final database with the slow SPEF of the hand-off
+set, without derates, puts the register's clock pin at 2.458 ns, about
+0.2 ns earlier than the pass's estimate, and with the early derate the
+flat check finds 2.224 ns there, the die's earliest clk_core sink. No
+later pass judged the move against the window. The slew pass must keep a
+leaf inside the window, or the leaf must be timed again after the move. A
+change to the clock ECO changes the top's build and needs a new ``make
+signoff``, which did not fit into this release.
 
 3. Strict antenna deck
 ======================
