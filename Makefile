@@ -169,7 +169,7 @@ $(BUILD_DIR)/6_4_eco.odb: $(STAMP_DIR)/eco
 	  echo "ECO round $$round: $$source, clock moves to $$clock, repair to $$stem"; \
 	  EXTRACT_SOURCE=$$source EXTRACT_DIR=$${source}_spef \
 	    $(TIMED) $(STAGE) -log $(LOG_DIR)/$${clock}_extract.log flow/scripts/extract.tcl; \
-	  CLOCK_SOURCE=$$source CLOCK_SPEF=$${source}_spef CLOCK_TARGET=$$clock \
+	  CLOCK_SOURCE=$$source CLOCK_SPEF=$${source}_spef CLOCK_TARGET=$$clock CLOCK_ROUND=$$round \
 	    $(TIMED) $(ROUTER) -log $(LOG_DIR)/$$clock.log flow/scripts/clock_eco.tcl; \
 	  $(if $(BLOCKS),CLOCK_SPEF=$${source}_spef CLOCK_TARGET=$$clock \
 	    $(TIMED) $(ROUTER) -log $(LOG_DIR)/$${clock}_blocks.log flow/scripts/block_clock.tcl;) \

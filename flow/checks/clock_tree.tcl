@@ -7,6 +7,10 @@
 set insertion_limit 5.1
 set skew_limit      0.8
 
+# Skew is held to a goal of 0.75 ns, which keeps 0.05 ns of the limit as
+# margin.
+set skew_goal       0.75
+
 set clock_report   [list "Clock tree of $level across the hierarchy, mode $mode, corner $corner" ""]
 set clock_failures {}
 
@@ -98,13 +102,15 @@ foreach clock $clocks {
   clock_line [format "  %-20s  %8.3f ns  %s" "earliest arrival" [lindex $earliest 0] [lindex $earliest 2]]
   clock_line [format "  %-20s  %8.3f ns  %s" "latest arrival" $insertion [lindex $latest 2]]
   clock_line [format "  %-20s  %8.3f ns  limit %.1f ns" "insertion delay" $insertion $insertion_limit]
-  clock_line [format "  %-20s  %8.3f ns  limit %.1f ns" "skew" $skew $skew_limit]
+  clock_line [format "  %-20s  %8.3f ns  limit %.1f ns, goal %.2f ns" "skew" $skew $skew_limit $skew_goal]
   clock_line
   if {$insertion > $insertion_limit} {
     lappend clock_failures [format "%s insertion delay %.3f ns over %.1f ns at %s" $clock $insertion $insertion_limit [lindex $latest 2]]
   }
   if {$skew > $skew_limit} {
     lappend clock_failures [format "%s skew %.3f ns over %.1f ns" $clock $skew $skew_limit]
+  } elseif {$skew > $skew_goal} {
+    lappend clock_failures [format "%s skew %.3f ns over the %.2f ns goal" $clock $skew $skew_goal]
   }
   lappend clock_summary [format "%s %.3f %.3f" $clock $insertion $skew]
 }

@@ -212,8 +212,13 @@ set slew_buffer          sg13g2_buf_4
 # Setup keeps 0.05 ns, and hold buffers may not take it below that: with
 # 0.0 there, 755 hold buffers left -0.063 ns at slow once routed. A second
 # round corrects the clock moves on the first round's own wires, where
-# moved leaves ran up to 0.3 ns earlier than estimated (run T7).
-set eco_rounds           2
+# moved leaves ran up to 0.3 ns earlier than estimated (run T7). The third
+# round only gives early branches delay buffers: in run T18 a leaf that the
+# slew pass had moved in the first round arrived 0.2 ns earlier than its
+# estimate, because its own delay fell with its input slew, and clk_core
+# skew came to 0.759 ns.
+set eco_rounds           3
+set eco_clock_pad_rounds {3}
 
 # Each clock's sinks, the partitions' registers included, are held in a
 # window of late arrivals at slow that ends at the latest of them and starts

@@ -279,8 +279,10 @@ close $channel
 # the new driver's arrival plus that delay. The move must keep the branch in
 # its port's window, end between the lowest and the wanted arrival, and leave
 # the net within the fanout limit. The choice that ends closest to the wanted
-# arrival wins, with 0.05 ns counted against each 100 um of distance.
-proc move_pin {iterm lowest wanted reason} {
+# arrival wins, with 0.05 ns counted against each 100 um of distance. A pin
+# that must stay on its net can only take delay buffers, and since it adds
+# no load there, its net need not take new loads.
+proc move_pin {iterm lowest wanted reason {stay 0}} {
   set block [ord::get_db_block]
   set inst [$iterm getInst]
   set net [$iterm getNet]
@@ -296,7 +298,9 @@ proc move_pin {iterm lowest wanted reason} {
   set padded {}
   dict for {name entry} $::nets {
     set current [expr {$name eq [$net getName]}]
-    if {![dict get $entry open] || $name in $own} continue
+    if {$stay && !$current} continue
+    set usable [expr {[dict get $entry open] || ($stay && ![dict get $entry rule])}]
+    if {!$usable || $name in $own} continue
     if {[dict get $entry port] ne $port || [dict get $entry group] ne [dict get $here group]} continue
     if {!$current && [dict get $entry loads] >= $::fanout_limit} continue
     lassign [dict get $entry place] nx ny
@@ -368,6 +372,16 @@ if {[llength $steps]} {
 }
 utl::info FLW 137 [format "delay buffer step %.3f ns over %d buffers" $delay_step [llength $steps]]
 
+# A pad-only round leaves every branch on its net and gives the early ones
+# delay buffers, whose delay is known. A move changes the moved buffer's
+# input slew, and with it the buffer's own delay, which the estimate above
+# leaves out.
+set round [expr {[info exists ::env(CLOCK_ROUND)] ? $::env(CLOCK_ROUND) : 1}]
+set pad_only [expr {[info exists eco_clock_pad_rounds] && $round in $eco_clock_pad_rounds}]
+if {$pad_only} {
+  utl::info FLW 141 "round $round: early branches get delay buffers and nothing moves"
+}
+
 start_eco_routing
 set masters [instance_masters]
 set touched_nets {}
@@ -388,6 +402,10 @@ if {[dict size $eco_clock_skew]} {
         set inst [$iterm getInst]
         if {![is_leaf $inst] && ![is_clock_gate $inst] && ![is_sink $inst]} continue
         lassign [below $iterm] late early
+        if {$pad_only && $late > $window_late} {
+          lappend report [format "left     %s ends at %.3f ns in a pad-only round" [pin_name $iterm] $late]
+          continue
+        }
         if {$late > $window_late || $early < $window_early} {
           lappend candidates [list [dict get $pins [pin_name $iterm] depth] $late [$inst getName] [[$iterm getMTerm] getName]]
         }
@@ -400,7 +418,7 @@ if {[dict size $eco_clock_skew]} {
       set iterm [[$block findInst $name] findITerm $pin]
       if {[moved_above $iterm]} continue
       set reason [expr {[lindex [below $iterm] 0] > $window_late ? "late" : "early"}]
-      if {![move_pin $iterm $window_early [expr {$window_late - 0.03}] $reason]} {
+      if {![move_pin $iterm $window_early [expr {$window_late - 0.03}] $reason $pad_only]} {
         lappend left [pin_name $iterm]
       }
     }
@@ -418,7 +436,13 @@ if {[dict size $eco_clock_skew]} {
 # none share a repeater halfway between the driver and them, where the
 # window has room for it. The repeater is taken to add one delay step and
 # to save half of the wire's delay.
-if {[info exists eco_clock_slew]} {
+if {[info exists eco_clock_slew] && $pad_only} {
+  dict for {name pin} $pins {
+    if {[dict get $pin slew] > $eco_clock_slew} {
+      lappend report [format "slew     %s keeps %.3f ns in a pad-only round" $name [dict get $pin slew]]
+    }
+  }
+} elseif {[info exists eco_clock_slew]} {
   set stranded [dict create]
   dict for {name pin} $pins {
     if {[dict get $pin slew] <= $eco_clock_slew} continue
