@@ -375,7 +375,9 @@ utl::info FLW 137 [format "delay buffer step %.3f ns over %d buffers" $delay_ste
 # A pad-only round leaves every branch on its net and gives the early ones
 # delay buffers, whose delay is known. A move changes the moved buffer's
 # input slew, and with it the buffer's own delay, which the estimate above
-# leaves out.
+# leaves out. Only leaves and sinks are padded, since a clock gate's branch
+# also holds late sinks: a delay buffer at the record gate took 0.13 ns of
+# setup slack from its registers' paths in the first trial.
 set round [expr {[info exists ::env(CLOCK_ROUND)] ? $::env(CLOCK_ROUND) : 1}]
 set pad_only [expr {[info exists eco_clock_pad_rounds] && $round in $eco_clock_pad_rounds}]
 if {$pad_only} {
@@ -402,6 +404,7 @@ if {[dict size $eco_clock_skew]} {
         set inst [$iterm getInst]
         if {![is_leaf $inst] && ![is_clock_gate $inst] && ![is_sink $inst]} continue
         lassign [below $iterm] late early
+        if {$pad_only && [is_clock_gate $inst]} continue
         if {$pad_only && $late > $window_late} {
           lappend report [format "left     %s ends at %.3f ns in a pad-only round" [pin_name $iterm] $late]
           continue
