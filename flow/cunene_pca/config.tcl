@@ -213,10 +213,11 @@ set slew_buffer          sg13g2_buf_4
 # 0.0 there, 755 hold buffers left -0.063 ns at slow once routed. A second
 # round corrects the clock moves on the first round's own wires, where
 # moved leaves ran up to 0.3 ns earlier than estimated (run T7). The third
-# round only gives early branches delay buffers: in run T18 a leaf that the
-# slew pass had moved in the first round arrived 0.2 ns earlier than its
-# estimate, because its own delay fell with its input slew, and clk_core
-# skew came to 0.759 ns.
+# round only gives early branches delay buffers. In run T18 a leaf that the
+# first round's slew pass had moved arrived 0.2 ns earlier than estimated,
+# with clk_core skew at 0.759 ns: its new driver ran 0.13 ns earlier once
+# later moves had taken loads off its net, and its own delay fell 0.075 ns
+# with its input slew.
 set eco_rounds           3
 set eco_clock_pad_rounds {3}
 

@@ -373,11 +373,12 @@ if {[llength $steps]} {
 utl::info FLW 137 [format "delay buffer step %.3f ns over %d buffers" $delay_step [llength $steps]]
 
 # A pad-only round leaves every branch on its net and gives the early ones
-# delay buffers, whose delay is known. A move changes the moved buffer's
-# input slew, and with it the buffer's own delay, which the estimate above
-# leaves out. Only leaves and sinks are padded, since a clock gate's branch
-# also holds late sinks: a delay buffer at the record gate took 0.13 ns of
-# setup slack from its registers' paths in the first trial.
+# delay buffers, whose delay is known. The estimate of a move leaves out the
+# moved buffer's own delay, which changes with its input slew, and the moves
+# after it, which change the arrivals that it was judged on. Only leaves
+# and sinks are padded, since a clock gate's branch also holds late sinks:
+# a delay buffer at the record gate took 0.13 ns of setup slack from its
+# registers' paths in the first trial.
 set round [expr {[info exists ::env(CLOCK_ROUND)] ? $::env(CLOCK_ROUND) : 1}]
 set pad_only [expr {[info exists eco_clock_pad_rounds] && $round in $eco_clock_pad_rounds}]
 if {$pad_only} {
