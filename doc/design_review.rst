@@ -137,9 +137,9 @@ the run that decided it.
    * - R2
      - medium
      - The clock ECO held the top's sinks in a window of fixed times (2.35 to 2.92 ns). Once the tree moved, clk_core skew across the hierarchy rose to 0.790 ns against 0.8 ns (run T15).
-     - The window follows from the routed tree in each round: it ends at the latest sink or partition register and starts where the early arrival lies 0.72 ns below that end (0.55 ns for clk_link).
+     - The window follows from the routed tree in the first round: it ends at the latest sink or partition register and starts where the early arrival lies 0.72 ns below that end, in both domains. The last round only gives early leaves and sinks delay buffers.
      - ``make check-clock-tree`` at slow and fast, 0.75 ns or less in both domains
-     - open: T17 met it (clk_core 0.694 ns, clk_link 0.637 ns at slow). T18, the release build, gives clk_core 0.759 ns and clk_link 0.641 ns at slow (0.347 and 0.295 ns at fast, insertion 2.982 and 2.213 ns), within the specification's 0.8 ns; its earliest sink, ``u_tick_gen.radius_pin[4]_reg`` at 2.224 ns, lies below the clock ECO's window, because the ECO's slew pass moved its leaf buffer onto an earlier net with an estimate about 0.2 ns too late
+     - closed: T18 gave clk_core 0.759 ns at slow, because a leaf that the slew pass moved arrived 0.2 ns earlier than estimated, and the clock tree check now fails above 0.75 ns on it. With the pad-only third round, T20, built by ``make signoff`` of e225712, gives clk_core 0.726 ns and clk_link 0.641 ns at slow (0.339 and 0.295 ns at fast, insertion 2.982 and 2.213 ns)
    * - R3
      - medium
      - The partition's constraints left removal of rst_core_n unchecked as if the release were asynchronous, but the release comes from the top's synchronizer on clk_core.

@@ -10,9 +10,9 @@ The count streams enter on the south edge. The radius word, both links,
 clocks, resets and test controls use the north edge, and the supplies enter
 through twelve TopMetal2 taps on the north and south edges.
 
-The figures in this document are those of release 1.0: run T18 of the top,
-built on run P19 of the partition by ``make signoff`` from a clean clone of
-commit b5fdee6 (run record "Release 1.0"). A figure from another run names
+The figures in this document are those of release 1.1: run T20 of the top,
+built on run P20 of the partition by ``make signoff`` in a clean clone of
+commit e225712 (run record "Release 1.1"). A figure from another run names
 it. Figures of power, supply current, IR drop and electromigration rest on
 the typical corner alone and on the kit's SRAM models, and are estimates.
 
@@ -40,7 +40,7 @@ sites and rows. No cell and no wire below TopMetal2 lies inside it, and
 rows stop one row short of it on every side, so that no rail or rail via
 touches it.
 
-The square of run T18 is given below.
+The square of run T20 is given below.
 
 =================  ==========================  =========================
 Quantity           x (um)                      y (um)
@@ -51,7 +51,7 @@ centre             1,223.28                    1,555.47
 =================  ==========================  =========================
 
 The block's use of each layer inside the square is listed below, as found
-in the final database of run T18.
+in the final database of run T20.
 
 ==================  ============================================================
 Layer               Inside the keep-out
@@ -90,7 +90,7 @@ SRAMs (kit)      Metal1 to Metal4                 supply pins on Metal4
 The chip can route nothing over the block. TopMetal2 is the kit's top
 routing layer and carries the block's grid across the whole outline, and
 the abstract obstructs every layer from Metal1 to TopMetal2 over the
-outline. Sign-off of T18 counts no signal wire on TopMetal1 or TopMetal2.
+outline. Sign-off of T20 counts no signal wire on TopMetal1 or TopMetal2.
 The chip connects only to the Metal4 pins from outside the outline and to
 the TopMetal2 taps.
 
@@ -103,7 +103,7 @@ The top's grid carries vertical current on TopMetal1 pairs (10 um straps
 bands, in the channels and in the strip. Every band and channel holds a
 strap of each net over the partitions' full height. Horizontal TopMetal2
 pairs (10 um straps 15 um apart) cross the whole die and join the
-partitions' TopMetal1 supply pins through TopVia2. In T18 they stand at a
+partitions' TopMetal1 supply pins through TopVia2. In T20 they stand at a
 pitch of 50.86 um in 36 pairs, stretched to fill the die between the band
 pairs. The south and north bands each hold a TopMetal2 pair of 10 um
 straps 5 um apart, 5 um from the die edge, with VDD outermost in the south
@@ -120,21 +120,21 @@ the edge band.
    :start-after: .. supply-taps
 
 The current of each tap at 1.25 times peak power is given below
-(estimate). It was summed from the top's sign-off IR solution of T18, at
+(estimate). It was summed from the top's sign-off IR solution of T20, at
 the typical corner and 1.20 V, as the current that leaves each tap's
-16 x 16 um source area at the die edge, and scaled by 1.2495 from the run's
-184.00 mW to 1.25 times the peak workload's 183.92 mW. Each net's taps add
-up to 191.5 mA.
+16 x 16 um source area at the die edge, and scaled by 1.2498 from the run's
+153.3 mA a rail to 1.25 times the peak workload's 183.97 mW. Each net's
+taps add up to 191.6 mA.
 
 ==========  =====  ============  ============
 Site        Edge   VDD (mA)      VSS (mA)
 ==========  =====  ============  ============
-W/6         south  39.84         46.24
-W/2         south  51.84         54.61
-5W/6        south  45.82         42.67
-W/6         north  16.61         16.45
-W/2         north  17.88         17.59
-5W/6        north  19.52         13.95
+W/6         south  39.85         46.25
+W/2         south  51.87         54.63
+5W/6        south  45.83         42.68
+W/6         north  16.62         16.47
+W/2         north  17.90         17.61
+5W/6        north  19.52         13.96
 ==========  =====  ============  ============
 
 The south taps carry about three quarters of the current, because the
@@ -149,10 +149,10 @@ counted from the taps. The plan shares it as 0.6% inside a partition and
 ==============================  ==============  =====================  =========
 Drop                            Limit           Measured               Run
 ==============================  ==============  =====================  =========
-partition, its own share        0.6%            0.039%                 P19
-top, its own share              1.0%            0.43% (5.18 mV VDD,    T18
+partition, its own share        0.6%            0.039%                 P20
+top, its own share              1.0%            0.43% (5.19 mV VDD,    T20
                                                 4.79 mV VSS)
-flat die, 1.25 x peak power     24 mV           20.64 mV VDD,          T18, P19
+flat die, 1.25 x peak power     24 mV           20.64 mV VDD,          T20, P20
                                                 20.11 mV VSS
 ==============================  ==============  =====================  =========
 
@@ -183,7 +183,7 @@ must treat them as asynchronous.
 
 The insertion delays below run from the clock pin to the register and SRAM
 clock pins of the whole block, partitions included, in the flat sessions of
-T18 in ``func``. The mean is the sign-off figure over the top's own
+T20 in ``func``. The mean is the sign-off figure over the top's own
 registers, taken midway between early and late arrival, and it is the
 reference of the port budgets in section 6. The typical corner was not
 timed across the hierarchy.
@@ -191,17 +191,17 @@ timed across the hierarchy.
 ==============  ==================  ==============  ============  ==========  ============
 Clock           Corner              Earliest (ns)   Latest (ns)   Skew (ns)   Mean (ns)
 ==============  ==================  ==============  ============  ==========  ============
-``clk_core``    slow_1p08V_125C     2.224           2.982         0.759       2.547
-``clk_core``    typ_1p20V_25C       not timed       not timed     not timed   1.628
-``clk_core``    fast_1p32V_m40C     0.970           1.316         0.347       1.112
-``clk_link``    slow_1p08V_125C     1.572           2.213         0.641       1.802
+``clk_core``    slow_1p08V_125C     2.256           2.982         0.726       2.550
+``clk_core``    typ_1p20V_25C       not timed       not timed     not timed   1.630
+``clk_core``    fast_1p32V_m40C     0.978           1.317         0.339       1.113
+``clk_link``    slow_1p08V_125C     1.572           2.213         0.641       1.801
 ``clk_link``    typ_1p20V_25C       not timed       not timed     not timed   1.142
 ``clk_link``    fast_1p32V_m40C     0.652           0.947         0.295       0.773
 ==============  ==================  ==============  ============  ==========  ============
 
 The chip balances its own registers against the mean. The port registers
-lie within 0.229 ns (``clk_core``) and 0.282 ns (``clk_link``) of it at
-slow, and within 0.090 and 0.123 ns at fast.
+lie within 0.226 ns (``clk_core``) and 0.282 ns (``clk_link``) of it at
+slow, and within 0.089 and 0.123 ns at fast.
 
 
 6. Port budgets
@@ -270,7 +270,7 @@ the first after the core reset's synchronizer releases.
 Every flop is a scan flop, and every chain stays within one clock domain
 and one partition. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and
 no chain inverts its data. The chains are listed below, with lengths from
-the chain description of T18.
+the chain description of T20.
 
 ============  ===================================  ==========  ================  ======
 Chains        Owner                                Clock       Length            Pins
@@ -301,7 +301,7 @@ Clock gates take their test enable from ``scan_en``, so every gated branch
 clocks while the chains shift. The SRAMs are not in the chains, and their
 BIST inputs are tied inactive. Shift is timed at 40 ns (25 MHz) on both
 clocks at slow and fast, and a shift through all 31 chains of the routed
-T18 netlist passed in simulation on the kit's cell models. Capture is not a
+T20 netlist passed in simulation on the kit's cell models. Capture is not a
 timed mode and was not simulated.
 
 
@@ -341,8 +341,8 @@ manifest            ``manifest.txt``                        every file with its 
 ``make handoff-all`` writes both levels' sets and ``build/handoff/manifest.txt``,
 which also names the commit, the final databases and the sign-off, flat IR
 and electromigration runs that the reports rest on. The release's set was
-written in the ``make signoff`` of b5fdee6 from the final databases of T18
-and P19, with no stage rebuilt, and each level's set check
+written in the ``make signoff`` of e225712 from the final databases of T20
+and P20, with no stage rebuilt, and each level's set check
 (``handoff_check.txt``) passed.
 
 The figures that rest on a typical-only or abstract model are listed below.
@@ -357,12 +357,12 @@ slow and fast parasitics             the kit's extraction rules are nominal only
 timing at the fast corner            the kit's SRAM fast view is fast_1p32V_m55C, against the cells'
                                      fast_1p32V_m40C
 top-level LVS                        partitions and SRAMs as black boxes. The partition passed its
-                                     own LVS in P19, and the kit's SRAMs were not checked inside
+                                     own LVS in P20, and the kit's SRAMs were not checked inside
 top-level sign-off timing            partitions as their Liberty views. The flat sessions read the
                                      partitions' netlist and SPEF, at slow and fast only
 block timing model                   written from the routed database, with minimum and maximum
                                      clock tree arcs on both clock pins (``clk_core`` 2.166 to
-                                     2.807 ns in the slow view)
+                                     2.806 ns in the slow view)
 ===================================  ================================================================
 
 
@@ -370,10 +370,8 @@ block timing model                   written from the routed database, with mini
 ==============================
 
 The open items below are the known limitations of Cunene-PCA, section 1
-(Release 1.0), and those found for integration.
+(Release 1.1), and those found for integration.
 
-- The ``clk_core`` skew across the hierarchy is 0.759 ns at slow, against
-  the limit of 0.8 ns, so a change that moves the tree can take it over.
 - The flat IR drop of the die takes 1.72% of the 2% budget, so the chip's
   grid may drop at most 3.3 mV up to the taps at 1.25 times peak power.
   The drop rests on the typical corner's power and on ideal sources at the

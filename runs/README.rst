@@ -49,6 +49,9 @@ T16    858b397     cunene_pca   ECO        +0.118    0.000      +0.078    0     
 T17    2136d4f     cunene_pca   ECO        +0.247    0.000      +0.069    0         0      3,670.08 x 1,905.12     frozen_outline
 P19    b5fdee6     pca_channel  ECO        +0.134    0.000      +0.024    0         0      880.32 x 1,205.82       release_1_0
 T18    b5fdee6     cunene_pca   ECO        +0.251    0.000      +0.080    0         0      3,670.08 x 1,905.12     flat_ir_power
+T19    71e83e2     cunene_pca   ECO        +0.251    0.000      +0.080    0         0      3,670.08 x 1,905.12     clock_pad_round
+P20    e225712     pca_channel  ECO        +0.134    0.000      +0.024    0         0      880.32 x 1,205.82       release_1_1
+T20    e225712     cunene_pca   ECO        +0.251    0.000      +0.080    0         0      3,670.08 x 1,905.12     release_1_1
 =====  ==========  ===========  =========  ========  =========  ========  ========  =====  ======================  ========================
 
 T1 ran on an earlier partition abstract of 790.08 x 1,213.38 um and T2 on the
@@ -115,6 +118,14 @@ and T18's are recorded in ``signoff.csv`` by a run of its own with
 ``--record``; ``signoff run --release`` passed on both (run record
 "Release 1.0").
 
+T19 is a trial of the pad-only clock round of commit 71e83e2, run on
+T18's second-round database and finished from it in a build folder of its
+own. Its figures are the sign-off command's whole run, SIGNOFF PASS (run
+record "Clock skew and the pad-only round"). P20 and T20 are release 1.1,
+built by ``make signoff`` from a clean clone of commit e225712, which
+differs from 71e83e2 only in comments. P20 is the same database as P19,
+and T20 the same as T19, byte for byte.
+
 The RTL is frozen at commit 9b15f62, after the result-queue fix and the
 thirteen top core chains; every run from P11 and T6 on is built on it. The bench runs are recorded in ``bench_first_pass`` and ``bench_mutants``.
 
@@ -126,8 +137,9 @@ band) in 7 min 38 s, from commit 609f180 in 9 min 21 s, and from commits
 ff99e35, 3875150 and 36e0624 in 11 min 05 s, 8 min 14 s and 6 min 29 s,
 and from commit c7e5c11 in 9 min 47 s, with sign-off and flow runs sharing
 the machine. With coverage added at both levels it passed from commits
-858b397 in 9 min 31 s and 2136d4f in 13 min 03 s, and for release 1.0
-from cf8a88a in 7 min 34 s and 83973c1 in 7 min 17 s. It ran the lock, design, bench and mutant checks of both
+858b397 in 9 min 31 s and 2136d4f in 13 min 03 s, for release 1.0
+from cf8a88a in 7 min 34 s and 83973c1 in 7 min 17 s, and for release 1.1
+from e225712 in 6 min 59 s. It ran the lock, design, bench and mutant checks of both
 levels, both levels through placement with every flow check, the target
 check and its planted faults, the partition's scan shift, the four-state
 simulation and the early sign-off run of both placed levels. In a clone the

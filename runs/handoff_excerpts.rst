@@ -1,10 +1,10 @@
 =====================================
-Hand-off reports of release 1.0
+Hand-off reports of release 1.1
 =====================================
 
-The hand-off set of release 1.0 was written by ``make handoff-all`` in the
-``make signoff`` of commit b5fdee6, from the final databases of runs P19
-and T18, with no stage rebuilt. The reports rest on the sign-off runs of
+The hand-off set of release 1.1 was written by ``make handoff-all`` in the
+``make signoff`` of commit e225712, from the final databases of runs P20
+and T20, with no stage rebuilt. The reports rest on the sign-off runs of
 both levels in that ``make signoff``, on its electromigration checks and on
 its flat IR run of the assembled die. The manifest names the commit and
 finds no change to the build inputs. The lines below are the worst ones of
@@ -14,7 +14,7 @@ each report.
 ==========
 
 The flat run solves the assembled die at 1.25 times the peak workload power
-(229.90 mW at 1.20 V), with each cell at 1.25 times its own power in its
+(229.96 mW at 1.20 V), with each cell at 1.25 times its own power in its
 level's sign-off run, from the six TopMetal2 taps of each rail. Both rails
 stay below 24 mV. The worst terminals lie in the partitions, 200 to 260 um
 below their north edge.
@@ -35,23 +35,23 @@ below.
     level        rail       drop    share  drop (mV)   worst terminal (um)
     pca_channel  VDD      0.039%     0.6%       0.47   hold6593 (430.76, 22.36)
     pca_channel  VSS      0.035%     0.6%       0.42   clkbuf_3_6_0_clock_band_1_net (525.84, 571.17)
-    cunene_pca   VDD      0.432%     1.0%       5.18   u_chan2 (2295.24, 636.93)
+    cunene_pca   VDD      0.432%     1.0%       5.19   u_chan2 (2295.24, 636.93)
     cunene_pca   VSS      0.399%     1.0%       4.79   u_chan1 (1377.16, 636.93)
 
 The flat drop is nearly three times the sum of the shares scaled to 1.25
 times peak power, because neither level's run sees the other's grid (run record "Flat IR at the sign-off
 power").
 
-The tap currents come from the top's sign-off IR run, scaled by 1.2495 to
+The tap currents come from the top's sign-off IR run, scaled by 1.2498 to
 1.25 times peak power. The heaviest taps are the south ones at W/2.
 
 ::
 
     rail  edge   near  point (um)              current (mA)   share
-    VDD   south  W/2   (1822.00, 1.00)                51.84   27.1%
-    VDD   all taps, scaled by 1.2495                191.51  100.0%
-    VSS   south  W/2   (1848.00, 1.00)                54.61   28.5%
-    VSS   all taps, scaled by 1.2495                191.52  100.0%
+    VDD   south  W/2   (1822.00, 1.00)                51.87   27.1%
+    VDD   all taps, scaled by 1.2498                191.59  100.0%
+    VSS   south  W/2   (1848.00, 1.00)                54.63   28.5%
+    VSS   all taps, scaled by 1.2498                191.60  100.0%
 
 The drop map of the die is shown below. Each bin shows its worst terminal,
 grey bins hold no cell terminal (SRAMs and the monitor keep-out), and the
@@ -70,7 +70,7 @@ at 1.25 times peak power, is listed below with the top's TopMetal2.
 
     pca_channel  Metal1      0.155 mA/um    1.000    0.600    26%  PASS   VSS  (364.58, 238.14) to (364.65, 238.63), 0.26 um wide
     cunene_pca   Metal1      0.407 mA/um    1.000    0.600    68%  PASS   VSS  (628.38, 1860.06) to (628.51, 1859.76), 0.26 um wide
-    cunene_pca   TopMetal2   4.624 mA/um   16.000    9.600    48%  PASS   VSS  (625.00, 25.00) to (633.00, 25.00), 10.00 um wide
+    cunene_pca   TopMetal2   4.625 mA/um   16.000    9.600    48%  PASS   VSS  (625.00, 25.00) to (633.00, 25.00), 10.00 um wide
 
 3. Scan
 =======
