@@ -124,7 +124,11 @@ own. Its figures are the sign-off command's whole run, SIGNOFF PASS (run
 record "Clock skew and the pad-only round"). P20 and T20 are release 1.1,
 built by ``make signoff`` from a clean clone of commit e225712, which
 differs from 71e83e2 only in comments. P20 is the same database as P19,
-and T20 the same as T19, byte for byte.
+and T20 the same as T19, byte for byte. Their figures are the sign-off
+command's whole runs in that ``make signoff``, SIGNOFF PASS at both
+levels, and T20's are recorded in ``signoff.csv`` by a run of its own
+with ``--record``; ``signoff run --release`` passed on both (run record
+"Release 1.1").
 
 The RTL is frozen at commit 9b15f62, after the result-queue fix and the
 thirteen top core chains; every run from P11 and T6 on is built on it. The bench runs are recorded in ``bench_first_pass`` and ``bench_mutants``.

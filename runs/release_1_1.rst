@@ -71,8 +71,8 @@ electromigration, top, Metal1          0.407 mA/um         0.407 mA/um
 strict antenna deck, worst ratio       205.0               205.0
 =====================================  ==================  ==================
 
-2. Release runs
-===============
+2. Release and record runs
+==========================
 
 ``signoff run --release`` was run on both levels on this build, from a
 clean clone of e225712 with its build folder linked to the build of the
@@ -81,14 +81,20 @@ clean clone of e225712 with its build folder linked to the build of the
     SIGNOFF PASS pca_channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
     SIGNOFF PASS cunene_pca: 30 passed; not applicable: lock, frozen, rebuilt, faults
 
+T20's figures were recorded in ``runs/signoff.csv`` by a whole run of
+their own with ``--record`` on this build, which ran the kit's extra DRC
+rules as well::
+
+    SIGNOFF PASS cunene_pca: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+The first run that was to record them was stopped for memory with the
+first invocation's sign-off run. P20's figures equal P19's and P18's,
+which stay in the file.
+
 3. Not checked
 ==============
 
-T20's figures were not written to ``runs/signoff.csv`` with ``--record``.
-The run that was to record them was stopped for memory with the first
-invocation's sign-off run, and a second one did not fit into the release.
-The record checks of the ``make signoff`` passed against T18's figures,
-which T20's equal to within 0.1%. The release runs leave out the kit's
+The release runs leave out the kit's
 extra DRC rules and density for a design of over 10,000 cells; the top's
 extra rules passed in the ``make signoff`` run, and density was not
 checked. The SRAMs were not checked inside. The mutant survivors are the
