@@ -143,7 +143,7 @@ and from commit c7e5c11 in 9 min 47 s, with sign-off and flow runs sharing
 the machine. With coverage added at both levels it passed from commits
 858b397 in 9 min 31 s and 2136d4f in 13 min 03 s, for release 1.0
 from cf8a88a in 7 min 34 s and 83973c1 in 7 min 17 s, and for release 1.1
-from e225712 in 6 min 59 s. It ran the lock, design, bench and mutant checks of both
+from e225712 in 6 min 59 s and 5843055 in 5 min 55 s. It ran the lock, design, bench and mutant checks of both
 levels, both levels through placement with every flow check, the target
 check and its planted faults, the partition's scan shift, the four-state
 simulation and the early sign-off run of both placed levels. In a clone the
