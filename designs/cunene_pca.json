@@ -19,7 +19,6 @@
     "rtl/pca_cfg_parser.sv",
     "rtl/pca_tick_gen.sv",
     "rtl/pca_partition_port.sv",
-    "rtl/pca_merge_queue.sv",
     "rtl/pca_merge.sv",
     "rtl/pca_event_fifo.sv",
     "rtl/pca_link_tx.sv",

@@ -32,25 +32,26 @@ module pca_merge
   output logic                               dropped_clear
 );
 
-  // A channel can send 14 result beats in a row: the rest of a release cut
-  // short by a framing error and the next release. It sends at most 16
-  // within one slot, and the round robin pops its queue at least every
-  // fourth cycle, so at most 12 wait; 8 entries lost a beat.
-  localparam int QUEUE_DEPTH = 16;
+  // A line closes at most 80 cycles after the second tick after it, and its
+  // records take at most 36 cycles more, while the third tick after it comes
+  // 256 cycles after the second. Three buffers therefore hold every line that
+  // can be open or waiting to be written, and they are used in turn.
+  localparam int BUFFERS      = 3;
+  localparam int BUFFER_BITS  = 2;
 
   // The partition sends the last beat of line L at most 4 cycles after tick
-  // L+2 reaches it, 2 cycles after the generator. Port register, queue write,
-  // at most 64 cycles in a full queue and the three engine stages add 69, so
-  // a close 80 cycles after the tick leaves 5 cycles of margin.
-  localparam int CLOSE_DELAY = 80;
+  // L+2 reaches it, 2 cycles after the generator, so a close 80 cycles after
+  // the tick leaves a wide margin.
+  localparam int CLOSE_DELAY  = 80;
 
-  localparam int BUFFERS     = 1 << TAG_BITS;
-  localparam int ROW_BITS    = TAG_BITS + GROUP_BITS;
-  localparam int ROWS        = 1 << ROW_BITS;
-  localparam int COLUMN_BITS = CHANNELS + 2 + SUM_BITS;
-  localparam int ENTRY_BITS  = ROW_BITS + LANES + LANES * SUM_BITS;
-  localparam int DELIVERED_BITS  = $clog2(GROUPS + 1);
-  localparam int TIMER_BITS  = $clog2(CLOSE_DELAY);
+  // A channel that has delivered every beat is seen complete this many cycles
+  // after its last beat, so that a line closes in the cycle that the record
+  // windows of the interface specification give.
+  localparam int DONE_DELAY   = 3;
+
+  localparam int ENTRY_BITS   = LANES + LANES * SUM_BITS;
+  localparam int SELECT_BITS  = BUFFERS * GROUPS;
+  localparam int TIMER_BITS   = $clog2(CLOSE_DELAY);
 
   // record fields
   localparam logic [2:0] TYPE_EVENT      = 3'b001;
@@ -68,348 +69,83 @@ module pca_merge
   logic [LINE_BITS-1:0] line_number [BUFFERS];
   logic [7:0]           line_zone [BUFFERS];
   logic [CHANNELS-1:0]  expected [BUFFERS];
-  logic [DELIVERED_BITS-1:0] delivered [BUFFERS][CHANNELS];
   logic [CHANNELS-1:0]  complete [BUFFERS];
+  logic [CHANNELS-1:0]  complete_seen [BUFFERS];
 
-  // column store: per row (tag, beat) four columns of {mask, peak channel, peak sum}
-  logic [LANES*COLUMN_BITS-1:0] row_store [ROWS];
-  logic [GROUPS-1:0]            row_written [BUFFERS];
+  // result store: per buffer, channel and column group the beat as it came
+  logic [ENTRY_BITS-1:0] entry [BUFFERS][CHANNELS][GROUPS];
+  logic [GROUPS-1:0]     written [BUFFERS][CHANNELS];
 
-  // engine stage B
-  logic                         update_valid;
-  logic [ROW_BITS-1:0]          update_row;
-  logic [TAG_BITS-1:0]          update_tag;
-  logic                         row_write;
-  logic [LANES*COLUMN_BITS-1:0] merged_row;
+  logic [BUFFER_BITS-1:0] open_buffer;
+  logic [BUFFER_BITS-1:0] build_buffer;
+  logic                   build_free;
 
   // ----------------------------------------------------------------------------
-  // Input queues
+  // Result beats
   // ----------------------------------------------------------------------------
 
-  logic [CHANNELS-1:0]   head_valid;
-  logic [ENTRY_BITS-1:0] head_data [CHANNELS];
-  logic [CHANNELS-1:0]   pop;
-
-  for (genvar chan = 0; chan < CHANNELS; chan++) begin : g_queue
-    pca_merge_queue #(
-      .WIDTH (ENTRY_BITS),
-      .DEPTH (QUEUE_DEPTH)
-    ) u_queue (
-      .clk_core   (clk_core),
-      .rst_core_n (rst_core_n),
-      .scan_en    (scan_en),
-      .in_valid   (line_valid[chan]),
-      .in_data    ({line_tag[chan*TAG_BITS +: TAG_BITS],
-                    line_beat[chan*GROUP_BITS +: GROUP_BITS],
-                    line_hit[chan*LANES +: LANES],
-                    line_sum[chan*LANES*SUM_BITS +: LANES*SUM_BITS]}),
-      .head_valid (head_valid[chan]),
-      .head_data  (head_data[chan]),
-      .pop        (pop[chan])
-    );
-  end
-
-  // ----------------------------------------------------------------------------
-  // Engine stage A: pick a row, join every head for it, rank the channels
-  // ----------------------------------------------------------------------------
-
-  logic [ROW_BITS-1:0]          head_row [CHANNELS];
-  logic [TAG_BITS-1:0]          head_tag [CHANNELS];
-  logic [LANES-1:0]             head_hit [CHANNELS];
-  logic [LANES*SUM_BITS-1:0]    head_sum [CHANNELS];
-  logic [CHANNELS-1:0]          head_open;
-  logic [CHANNELS-1:0]          same_row [CHANNELS];
-  logic [1:0]                   round_robin;
-  logic [1:0]                   leader;
-  logic [CHANNELS-1:0]          leader_select;
-  logic [ROW_BITS-1:0]          leader_row;
-  logic [TAG_BITS-1:0]          leader_tag;
-  logic [CHANNELS-1:0]          qualify;
+  logic [TAG_BITS-1:0]   beat_tag [CHANNELS];
+  logic [GROUP_BITS-1:0] beat_group [CHANNELS];
+  logic [ENTRY_BITS-1:0] beat_data [CHANNELS];
 
   always_comb begin
     for (int chan = 0; chan < CHANNELS; chan++) begin
-      {head_row[chan], head_hit[chan], head_sum[chan]} = head_data[chan];
-      head_tag[chan] = head_row[chan][ROW_BITS-1 -: TAG_BITS];
+      beat_tag[chan]   = line_tag[chan*TAG_BITS +: TAG_BITS];
+      beat_group[chan] = line_beat[chan*GROUP_BITS +: GROUP_BITS];
+      beat_data[chan]  = {line_hit[chan*LANES +: LANES], line_sum[chan*LANES*SUM_BITS +: LANES*SUM_BITS]};
     end
   end
 
-  // Round-robin leader, as the first valid head at or above the pointer, or
-  // failing that the first valid head. Written as a one-hot pick, because
-  // every join and the ranking wait for it.
-  logic [CHANNELS-1:0] upper;
-  logic [CHANNELS-1:0] upper_valid;
+  // Each channel's beat goes straight into its own entry of its line, so
+  // beats of every channel are taken in the cycle they arrive.
+  logic [CHANNELS-1:0] file [BUFFERS];
 
-  always_comb begin
-    for (int chan = 0; chan < CHANNELS; chan++) begin
-      upper[chan] = (2'(chan) >= round_robin);
-    end
-  end
+  for (genvar buffer = 0; buffer < BUFFERS; buffer++) begin : g_file
+    for (genvar chan = 0; chan < CHANNELS; chan++) begin : g_chan
+      assign file[buffer][chan] = line_valid[chan]
+                               && line_state[buffer] == OPEN
+                               && line_number[buffer][TAG_BITS-1:0] == beat_tag[chan]
+                               && expected[buffer][chan];
 
-  assign upper_valid = head_valid & upper;
+      for (genvar group = 0; group < GROUPS; group++) begin : g_group
+        logic                  entry_clk;
+        logic [ENTRY_BITS-1:0] held;
 
-  always_comb begin
-    for (int chan = 0; chan < CHANNELS; chan++) begin
-      logic [CHANNELS-1:0] below;
-      below = CHANNELS'((1 << chan) - 1);
-      leader_select[chan] = head_valid[chan]
-                         && (upper[chan] ? (upper_valid & below) == '0
-                                         : upper_valid == '0 && (head_valid & below) == '0);
-    end
-  end
+        pca_clock_gate u_gate (
+          .clk       (clk_core),
+          .enable    (file[buffer][chan] && beat_group[chan] == GROUP_BITS'(group)),
+          .scan_en   (scan_en),
+          .gated_clk (entry_clk)
+        );
 
-  always_comb begin
-    leader     = '0;
-    leader_row = '0;
-    for (int chan = 0; chan < CHANNELS; chan++) begin
-      if (leader_select[chan]) begin
-        leader     = leader | 2'(chan);
-        leader_row = leader_row | head_row[chan];
-      end
-    end
-  end
-
-  assign leader_tag = leader_row[ROW_BITS-1 -: TAG_BITS];
-
-  // Every head is compared with every other and checked against its own line
-  // straight from the queue flops, so that only a one-hot leader select
-  // stands between the heads and the pops.
-  always_comb begin
-    for (int chan = 0; chan < CHANNELS; chan++) begin
-      for (int other = 0; other < CHANNELS; other++) begin
-        same_row[chan][other] = (head_row[chan] == head_row[other]);
-      end
-      head_open[chan] = (line_state[head_tag[chan]] == OPEN) && expected[head_tag[chan]][chan];
-    end
-  end
-
-  always_comb begin
-    for (int chan = 0; chan < CHANNELS; chan++) begin
-      pop[chan]     = head_valid[chan] && ((same_row[chan] & leader_select) != '0);
-      qualify[chan] = pop[chan] && head_open[chan];
-    end
-  end
-
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      round_robin <= '0;
-    end else if (|head_valid) begin
-      round_robin <= leader + 1'b1;
-    end
-  end
-
-  // Rank per column: the largest sum among hit channels, and the lowest channel
-  // on a tie, so the result does not depend on which channel arrived first.
-  logic [CHANNELS-1:0] rank_mask [LANES];
-  logic [SUM_BITS-1:0] rank_sum [LANES];
-  logic [1:0]          rank_chan [LANES];
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic [SUM_BITS-1:0] sum [CHANNELS];
-      logic [CHANNELS-1:0] contender;
-      logic [CHANNELS-1:0] winner;
-
-      for (int chan = 0; chan < CHANNELS; chan++) begin
-        sum[chan]       = head_sum[chan][lane*SUM_BITS +: SUM_BITS];
-        contender[chan] = qualify[chan] && head_hit[chan][lane];
-      end
-
-      for (int chan = 0; chan < CHANNELS; chan++) begin
-        winner[chan] = contender[chan];
-        for (int other = 0; other < CHANNELS; other++) begin
-          if (other < chan) begin
-            winner[chan] = winner[chan] && (!contender[other] || sum[chan] > sum[other]);
-          end else if (other > chan) begin
-            winner[chan] = winner[chan] && (!contender[other] || sum[chan] >= sum[other]);
-          end
+        always_ff @(posedge entry_clk) begin
+          held <= beat_data[chan];
         end
-      end
 
-      rank_mask[lane] = contender;
-      rank_sum[lane]  = '0;
-      rank_chan[lane] = '0;
-      for (int chan = 0; chan < CHANNELS; chan++) begin
-        if (winner[chan]) begin
-          rank_sum[lane]  = rank_sum[lane] | sum[chan];
-          rank_chan[lane] = rank_chan[lane] | 2'(chan);
-        end
+        assign entry[buffer][chan][group] = held;
       end
     end
-  end
-
-  // ----------------------------------------------------------------------------
-  // Engine stage F: fetch the row
-  // ----------------------------------------------------------------------------
-
-  logic                     fetch_valid;
-  logic [ROW_BITS-1:0]      fetch_index;
-  logic [ROWS-1:0]          fetch_select;
-  logic [CHANNELS-1:0]      fetch_qualify;
-  logic [CHANNELS-1:0]      fetch_mask [LANES];
-  logic [SUM_BITS-1:0]      fetch_sum [LANES];
-  logic [1:0]               fetch_chan [LANES];
-  logic                     fetch_clk;
-
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      fetch_valid   <= 1'b0;
-      fetch_qualify <= '0;
-    end else begin
-      fetch_valid   <= |qualify;
-      fetch_qualify <= qualify;
-    end
-  end
-
-  pca_clock_gate u_fetch_gate (
-    .clk       (clk_core),
-    .enable    (|qualify),
-    .scan_en   (scan_en),
-    .gated_clk (fetch_clk)
-  );
-
-  always_ff @(posedge fetch_clk) begin
-    fetch_index  <= leader_row;
-    fetch_select <= ROWS'(1) << leader_row;
-    for (int lane = 0; lane < LANES; lane++) begin
-      fetch_mask[lane] <= rank_mask[lane];
-      fetch_sum[lane]  <= rank_sum[lane];
-      fetch_chan[lane] <= rank_chan[lane];
-    end
-  end
-
-  // The row is read a cycle ahead of its update, so that neither the ranking
-  // nor the merge carries the 32-row read. The read is an AND-OR over a
-  // registered one-hot select, because an encoded select fans out to every
-  // bit of the store. An update that writes the same row in this cycle is
-  // forwarded, because the store still holds the old row.
-  logic                         forward;
-  logic [LANES*COLUMN_BITS-1:0] selected_row;
-  logic [LANES*COLUMN_BITS-1:0] fetch_row;
-  logic                         fetch_written;
-
-  always_comb begin
-    selected_row = '0;
-    for (int row = 0; row < ROWS; row++) begin
-      if (fetch_select[row]) begin
-        selected_row = selected_row | row_store[row];
-      end
-    end
-  end
-
-  assign forward       = row_write && (update_row == fetch_index);
-  assign fetch_row     = forward ? merged_row : selected_row;
-  assign fetch_written = forward || row_written[fetch_index[ROW_BITS-1 -: TAG_BITS]][fetch_index[GROUP_BITS-1:0]];
-
-  // ----------------------------------------------------------------------------
-  // Engine stage B register
-  // ----------------------------------------------------------------------------
-
-  logic [CHANNELS-1:0]          update_qualify;
-  logic [CHANNELS-1:0]          update_mask [LANES];
-  logic [SUM_BITS-1:0]          update_sum [LANES];
-  logic [1:0]                   update_chan [LANES];
-  logic [LANES*COLUMN_BITS-1:0] stored_row;
-  logic                         stored_written;
-  logic                         update_clk;
-
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      update_valid   <= 1'b0;
-      update_qualify <= '0;
-    end else begin
-      update_valid   <= fetch_valid;
-      update_qualify <= fetch_qualify;
-    end
-  end
-
-  pca_clock_gate u_update_gate (
-    .clk       (clk_core),
-    .enable    (fetch_valid),
-    .scan_en   (scan_en),
-    .gated_clk (update_clk)
-  );
-
-  always_ff @(posedge update_clk) begin
-    update_row     <= fetch_index;
-    stored_row     <= fetch_row;
-    stored_written <= fetch_written;
-    for (int lane = 0; lane < LANES; lane++) begin
-      update_mask[lane] <= fetch_mask[lane];
-      update_sum[lane]  <= fetch_sum[lane];
-      update_chan[lane] <= fetch_chan[lane];
-    end
-  end
-
-  // ----------------------------------------------------------------------------
-  // Engine stage B: merge with the stored row and write it back
-  // ----------------------------------------------------------------------------
-
-  assign update_tag = update_row[ROW_BITS-1 -: TAG_BITS];
-  assign row_write  = update_valid && (line_state[update_tag] == OPEN);
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic [CHANNELS-1:0] old_mask;
-      logic [1:0]          old_chan;
-      logic [SUM_BITS-1:0] old_sum;
-      logic                take_new;
-
-      {old_mask, old_chan, old_sum} = stored_row[lane*COLUMN_BITS +: COLUMN_BITS];
-      if (!stored_written) begin
-        old_mask = '0;
-      end
-
-      // a larger sum wins, and the lower channel on equal sums
-      take_new = (update_mask[lane] != '0)
-              && (old_mask == '0 || {update_sum[lane], ~update_chan[lane]} > {old_sum, ~old_chan});
-
-      merged_row[lane*COLUMN_BITS +: COLUMN_BITS] =
-        {old_mask | update_mask[lane],
-         take_new ? update_chan[lane] : old_chan,
-         take_new ? update_sum[lane]  : old_sum};
-    end
-  end
-
-  for (genvar row = 0; row < ROWS; row++) begin : g_row
-    logic                         row_enable;
-    logic                         row_clk;
-    logic [LANES*COLUMN_BITS-1:0] held;
-
-    assign row_enable = row_write && (update_row == row);
-
-    pca_clock_gate u_gate (
-      .clk       (clk_core),
-      .enable    (row_enable),
-      .scan_en   (scan_en),
-      .gated_clk (row_clk)
-    );
-
-    always_ff @(posedge row_clk) begin
-      held <= merged_row;
-    end
-
-    assign row_store[row] = held;
   end
 
   // ----------------------------------------------------------------------------
   // Close timer
   // ----------------------------------------------------------------------------
 
-  logic                  timer_active;
-  logic [TIMER_BITS-1:0] timer;
-  logic [TAG_BITS-1:0]   close_tag;
-  logic                  close_expire;
+  logic                   timer_active;
+  logic [TIMER_BITS-1:0]  timer;
+  logic [BUFFER_BITS-1:0] close_buffer;
+  logic                   close_expire;
 
-  // tick L+2 closes line L
+  // tick L+2 closes line L, held in the buffer after the one it opens
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       timer_active <= 1'b0;
       timer        <= '0;
-      close_tag    <= '0;
+      close_buffer <= '0;
     end else if (tick_valid) begin
       timer_active <= 1'b1;
       timer        <= TIMER_BITS'(CLOSE_DELAY - 1);
-      close_tag    <= tick_line[TAG_BITS-1:0] - 2'd2;
+      close_buffer <= (open_buffer == BUFFER_BITS'(BUFFERS - 1)) ? '0 : open_buffer + 1'b1;
     end else if (timer_active) begin
       timer        <= timer - 1'b1;
       timer_active <= (timer != '0);
@@ -422,20 +158,23 @@ module pca_merge
   // Line buffers
   // ----------------------------------------------------------------------------
 
-  logic [TAG_BITS-1:0] build_tag;
-  logic                build_free;
-  logic [TAG_BITS-1:0] open_tag;
-
-  assign open_tag = tick_line[TAG_BITS-1:0];
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      open_buffer <= '0;
+    end else if (tick_valid) begin
+      open_buffer <= (open_buffer == BUFFER_BITS'(BUFFERS - 1)) ? '0 : open_buffer + 1'b1;
+    end
+  end
 
   for (genvar buffer = 0; buffer < BUFFERS; buffer++) begin : g_buffer
-    logic open;
-    logic header_clk;
+    logic                  open;
+    logic                  header_clk;
+    logic [CHANNELS-1:0]   seen_delay [DONE_DELAY];
 
-    assign open = tick_valid && (open_tag == buffer);
+    assign open = tick_valid && (open_buffer == BUFFER_BITS'(buffer));
 
     for (genvar chan = 0; chan < CHANNELS; chan++) begin : g_complete
-      assign complete[buffer][chan] = (delivered[buffer][chan] == DELIVERED_BITS'(GROUPS));
+      assign complete[buffer][chan] = &written[buffer][chan];
     end
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -444,10 +183,10 @@ module pca_merge
       end else if (open) begin
         line_state[buffer] <= OPEN;
       end else if (line_state[buffer] == OPEN
-                   && ((expected[buffer] & ~complete[buffer]) == '0
-                       || (close_expire && close_tag == buffer))) begin
+                   && ((expected[buffer] & ~complete_seen[buffer]) == '0
+                       || (close_expire && close_buffer == BUFFER_BITS'(buffer)))) begin
         line_state[buffer] <= CLOSED;
-      end else if (build_free && build_tag == buffer) begin
+      end else if (build_free && build_buffer == BUFFER_BITS'(buffer)) begin
         line_state[buffer] <= IDLE;
       end
     end
@@ -455,23 +194,40 @@ module pca_merge
     always_ff @(posedge clk_core or negedge rst_core_n) begin
       if (!rst_core_n) begin
         for (int chan = 0; chan < CHANNELS; chan++) begin
-          delivered[buffer][chan] <= '0;
+          written[buffer][chan] <= '0;
         end
-        row_written[buffer] <= '0;
       end else if (open) begin
         for (int chan = 0; chan < CHANNELS; chan++) begin
-          delivered[buffer][chan] <= '0;
+          written[buffer][chan] <= '0;
         end
-        row_written[buffer] <= '0;
-      end else if (row_write && update_tag == buffer) begin
+      end else begin
         for (int chan = 0; chan < CHANNELS; chan++) begin
-          if (update_qualify[chan] && !complete[buffer][chan]) begin
-            delivered[buffer][chan] <= delivered[buffer][chan] + 1'b1;
+          if (file[buffer][chan]) begin
+            written[buffer][chan][beat_group[chan]] <= 1'b1;
           end
         end
-        row_written[buffer][update_row[GROUP_BITS-1:0]] <= 1'b1;
       end
     end
+
+    // completion delay, emptied when the buffer opens again
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        for (int stage = 0; stage < DONE_DELAY; stage++) begin
+          seen_delay[stage] <= '0;
+        end
+      end else if (open) begin
+        for (int stage = 0; stage < DONE_DELAY; stage++) begin
+          seen_delay[stage] <= '0;
+        end
+      end else begin
+        seen_delay[0] <= complete[buffer];
+        for (int stage = 1; stage < DONE_DELAY; stage++) begin
+          seen_delay[stage] <= seen_delay[stage - 1];
+        end
+      end
+    end
+
+    assign complete_seen[buffer] = seen_delay[DONE_DELAY - 1];
 
     pca_clock_gate u_header_gate (
       .clk       (clk_core),
@@ -505,29 +261,33 @@ module pca_merge
     PICK_MISSING   = 2'd2
   } pick_kind_t;
 
-  logic                     building;
-  logic [COLUMNS-1:0]       hit_columns;
-  logic [COLUMNS-1:0]       remaining;
-  logic [CHANNELS-1:0]      missing;
+  logic                       building;
+  logic [COLUMNS-1:0]         hit_columns;
+  logic [COLUMNS-1:0]         remaining;
+  logic [CHANNELS-1:0]        missing;
   logic [$clog2(COLUMNS)-1:0] first_column;
 
-  logic                     pick_valid;
-  pick_kind_t               pick_kind;
+  logic                       pick_valid;
+  pick_kind_t                 pick_kind;
   logic [$clog2(COLUMNS)-1:0] pick_column;
-  logic                     pick_last;
-  logic [CHANNELS-1:0]      pick_missing;
-  logic [TAG_BITS-1:0]      pick_tag;
+  logic                       pick_last;
+  logic [CHANNELS-1:0]        pick_missing;
+  logic [BUFFER_BITS-1:0]     pick_buffer;
+  logic [SELECT_BITS-1:0]     pick_select;
 
-  // columns of the line to build that hold a hit
+  // columns of the line to build that hold a hit in any channel
   always_comb begin
     for (int column = 0; column < COLUMNS; column++) begin
-      logic [ROW_BITS-1:0]          row;
-      logic [LANES*COLUMN_BITS-1:0] data;
-
-      row  = {build_tag, GROUP_BITS'(column / LANES)};
-      data = row_store[row];
-      hit_columns[column] = row_written[build_tag][column / LANES]
-                         && (data[(column % LANES)*COLUMN_BITS + COLUMN_BITS - 1 -: CHANNELS] != '0);
+      hit_columns[column] = 1'b0;
+      for (int buffer = 0; buffer < BUFFERS; buffer++) begin
+        for (int chan = 0; chan < CHANNELS; chan++) begin
+          if (build_buffer == BUFFER_BITS'(buffer)
+              && written[buffer][chan][column / LANES]
+              && entry[buffer][chan][column / LANES][LANES * SUM_BITS + column % LANES]) begin
+            hit_columns[column] = 1'b1;
+          end
+        end
+      end
     end
   end
 
@@ -548,7 +308,7 @@ module pca_merge
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       building     <= 1'b0;
-      build_tag    <= TAG_BITS'(1);
+      build_buffer <= '0;
       remaining    <= '0;
       missing      <= '0;
       pick_valid   <= 1'b0;
@@ -556,7 +316,8 @@ module pca_merge
       pick_column  <= '0;
       pick_last    <= 1'b0;
       pick_missing <= '0;
-      pick_tag     <= '0;
+      pick_buffer  <= '0;
+      pick_select  <= '0;
     end else begin
       pick_valid <= 1'b0;
 
@@ -564,17 +325,18 @@ module pca_merge
         if (status_request) begin
           pick_valid <= 1'b1;
           pick_kind  <= PICK_REQUESTED;
-        end else if (line_state[build_tag] == CLOSED) begin
+        end else if (line_state[build_buffer] == CLOSED) begin
           building  <= 1'b1;
           remaining <= hit_columns;
-          missing   <= expected[build_tag] & ~complete[build_tag];
+          missing   <= expected[build_buffer] & ~complete[build_buffer];
         end
       end else if (remaining != '0) begin
         pick_valid  <= 1'b1;
         pick_kind   <= PICK_EVENT;
         pick_column <= first_column;
         pick_last   <= (remaining & (remaining - 1'b1)) == '0;
-        pick_tag    <= build_tag;
+        pick_buffer <= build_buffer;
+        pick_select <= SELECT_BITS'(1) << (build_buffer * GROUPS + first_column / LANES);
         remaining   <= remaining & (remaining - 1'b1);
       end else if (missing != '0) begin
         pick_valid   <= 1'b1;
@@ -582,8 +344,105 @@ module pca_merge
         pick_missing <= missing;
         missing      <= '0;
       end else begin
-        building  <= 1'b0;
-        build_tag <= build_tag + 1'b1;
+        building     <= 1'b0;
+        build_buffer <= (build_buffer == BUFFER_BITS'(BUFFERS - 1)) ? '0 : build_buffer + 1'b1;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Record builder: merge the picked column
+  // ----------------------------------------------------------------------------
+
+  // The column's beats are read as an AND-OR over a registered one-hot
+  // select of buffer and group, because an encoded select fans out to every
+  // entry of the store. The read and the ranking take a cycle each, since
+  // the select spans the whole store.
+  logic [CHANNELS-1:0] selected_hit;
+  logic [SUM_BITS-1:0] selected_sum [CHANNELS];
+
+  always_comb begin
+    for (int chan = 0; chan < CHANNELS; chan++) begin
+      logic [ENTRY_BITS-1:0] selected;
+      logic                  selected_written;
+
+      selected         = '0;
+      selected_written = 1'b0;
+      for (int buffer = 0; buffer < BUFFERS; buffer++) begin
+        for (int group = 0; group < GROUPS; group++) begin
+          if (pick_select[buffer * GROUPS + group]) begin
+            selected         = selected | entry[buffer][chan][group];
+            selected_written = selected_written | written[buffer][chan][group];
+          end
+        end
+      end
+
+      selected_hit[chan] = selected_written && selected[LANES * SUM_BITS + pick_column[1:0]];
+      selected_sum[chan] = selected[pick_column[1:0] * SUM_BITS +: SUM_BITS];
+    end
+  end
+
+  logic                       column_valid;
+  pick_kind_t                 column_kind;
+  logic [$clog2(COLUMNS)-1:0] column_index;
+  logic                       column_last;
+  logic [CHANNELS-1:0]        column_missing;
+  logic [BUFFER_BITS-1:0]     column_buffer;
+  logic [CHANNELS-1:0]        column_hit;
+  logic [SUM_BITS-1:0]        column_sum [CHANNELS];
+  logic                       column_clk;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      column_valid <= 1'b0;
+    end else begin
+      column_valid <= pick_valid;
+    end
+  end
+
+  pca_clock_gate u_column_gate (
+    .clk       (clk_core),
+    .enable    (pick_valid),
+    .scan_en   (scan_en),
+    .gated_clk (column_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
+    column_kind    <= pick_kind;
+    column_index   <= pick_column;
+    column_last    <= pick_last;
+    column_missing <= pick_missing;
+    column_buffer  <= pick_buffer;
+    column_hit     <= selected_hit;
+    for (int chan = 0; chan < CHANNELS; chan++) begin
+      column_sum[chan] <= selected_sum[chan];
+    end
+  end
+
+  // Rank: the largest sum among hit channels, and the lowest channel on a
+  // tie, so the result does not depend on which channel arrived first.
+  logic [CHANNELS-1:0] winner;
+  logic [SUM_BITS-1:0] peak_sum;
+  logic [1:0]          peak_chan;
+
+  always_comb begin
+    for (int chan = 0; chan < CHANNELS; chan++) begin
+      winner[chan] = column_hit[chan];
+      for (int other = 0; other < CHANNELS; other++) begin
+        if (other < chan) begin
+          winner[chan] = winner[chan] && (!column_hit[other] || column_sum[chan] > column_sum[other]);
+        end else if (other > chan) begin
+          winner[chan] = winner[chan] && (!column_hit[other] || column_sum[chan] >= column_sum[other]);
+        end
+      end
+    end
+
+    peak_sum  = '0;
+    peak_chan = '0;
+    for (int chan = 0; chan < CHANNELS; chan++) begin
+      if (winner[chan]) begin
+        peak_sum  = peak_sum | column_sum[chan];
+        peak_chan = peak_chan | 2'(chan);
       end
     end
   end
@@ -597,8 +456,6 @@ module pca_merge
   logic                         record_requested;
   logic [63:0]                  record;
   logic [63:0]                  record_next;
-  logic [LANES*COLUMN_BITS-1:0] pick_row;
-  logic [COLUMN_BITS-1:0]       pick_entry;
   logic [CHANNELS-1:0]          sts_enabled;
   logic [CHANNELS-1:0]          sts_overrun;
   logic [CHANNELS-1:0]          sts_frame_err;
@@ -614,26 +471,23 @@ module pca_merge
     end
   end
 
-  assign pick_row   = row_store[{pick_tag, pick_column[4:2]}];
-  assign pick_entry = pick_row[pick_column[1:0]*COLUMN_BITS +: COLUMN_BITS];
-
   always_comb begin
-    if (pick_kind == PICK_EVENT) begin
+    if (column_kind == PICK_EVENT) begin
       record_next = {TYPE_EVENT,
-                     pick_last,
-                     line_number[pick_tag],
-                     line_zone[pick_tag],
-                     pick_column,
-                     pick_entry[COLUMN_BITS-1 -: CHANNELS],
-                     pick_entry[SUM_BITS +: 2],
+                     column_last,
+                     line_number[column_buffer],
+                     line_zone[column_buffer],
+                     column_index,
+                     column_hit,
+                     peak_chan,
                      3'b000,
-                     pick_entry[SUM_BITS-1:0]};
+                     peak_sum};
     end else begin
       record_next = {TYPE_STATUS,
                      1'b1,
                      tick_line,
-                     (pick_kind == PICK_REQUESTED) ? CAUSE_REQUESTED : CAUSE_MISSING,
-                     (pick_kind == PICK_MISSING) ? pick_missing : 4'b0000,
+                     (column_kind == PICK_REQUESTED) ? CAUSE_REQUESTED : CAUSE_MISSING,
+                     (column_kind == PICK_MISSING) ? column_missing : 4'b0000,
                      sts_enabled,
                      sts_overrun,
                      sts_frame_err,
@@ -650,15 +504,15 @@ module pca_merge
       record_status    <= 1'b0;
       record_requested <= 1'b0;
     end else begin
-      record_valid     <= pick_valid;
-      record_status    <= pick_valid && (pick_kind != PICK_EVENT);
-      record_requested <= pick_valid && (pick_kind == PICK_REQUESTED);
+      record_valid     <= column_valid;
+      record_status    <= column_valid && (column_kind != PICK_EVENT);
+      record_requested <= column_valid && (column_kind == PICK_REQUESTED);
     end
   end
 
   pca_clock_gate u_record_gate (
     .clk       (clk_core),
-    .enable    (pick_valid),
+    .enable    (column_valid),
     .scan_en   (scan_en),
     .gated_clk (record_clk)
   );
@@ -693,61 +547,41 @@ module pca_merge
     end
   end
 
-  // a tick reuses a buffer only after its line has been written out
+  // an open line never finds its buffer still taken by an older line
   always @(posedge clk_core) begin
     if (checked && tick_valid) begin
-      buffer_written_out : assert (line_state[open_tag] == IDLE);
+      buffer_written_out : assert (line_state[open_buffer] == IDLE);
     end
   end
 
-  // the leader is the first valid head from the round-robin pointer on
-  logic [1:0] leader_by_scan;
+  // A beat is filed in one line at most, since open lines hold distinct
+  // tags, and a line never takes a second beat of one group from one channel.
+  logic [CHANNELS-1:0] filed_twice;
+  logic [CHANNELS-1:0] group_again;
 
   always_comb begin
-    leader_by_scan = round_robin;
-    for (int step = CHANNELS - 1; step >= 0; step--) begin
-      if (head_valid[2'(round_robin + step)]) begin
-        leader_by_scan = 2'(round_robin + step);
+    for (int chan = 0; chan < CHANNELS; chan++) begin
+      filed_twice[chan] = $countones({file[2][chan], file[1][chan], file[0][chan]}) > 1;
+      group_again[chan] = 1'b0;
+      for (int buffer = 0; buffer < BUFFERS; buffer++) begin
+        if (file[buffer][chan] && written[buffer][chan][beat_group[chan]]) begin
+          group_again[chan] = 1'b1;
+        end
       end
     end
   end
 
   always @(posedge clk_core) begin
-    if (checked && head_valid != '0) begin
-      leader_round_robin : assert (leader_select == CHANNELS'(1 << leader_by_scan));
-    end
-  end
-
-  // the join picks exactly the heads of the leader's row in an open line
-  logic [CHANNELS-1:0] pop_by_row;
-  logic [CHANNELS-1:0] qualify_by_row;
-
-  always_comb begin
-    for (int chan = 0; chan < CHANNELS; chan++) begin
-      pop_by_row[chan]     = head_valid[chan] && (head_row[chan] == leader_row);
-      qualify_by_row[chan] = pop_by_row[chan] && (line_state[leader_tag] == OPEN) && expected[leader_tag][chan];
-    end
-  end
-
-  always @(posedge clk_core) begin
     if (checked) begin
-      join_by_row : assert (pop == pop_by_row);
-      join_open   : assert (qualify == qualify_by_row);
+      beat_filed_once : assert (filed_twice == '0);
+      group_once      : assert (group_again == '0);
     end
   end
 
-  // the one-hot fetch select follows the fetch index
+  // the one-hot column select follows the picked buffer and column
   always @(posedge clk_core) begin
-    if (checked && fetch_valid) begin
-      fetch_one_hot : assert (fetch_select == ROWS'(1) << fetch_index);
-    end
-  end
-
-  // the row fetched a cycle early is still the stored row when it is updated
-  always @(posedge clk_core) begin
-    if (checked && row_write) begin
-      fetch_written_current : assert (stored_written == row_written[update_tag][update_row[GROUP_BITS-1:0]]);
-      fetch_row_current     : assert (!stored_written || stored_row == row_store[update_row]);
+    if (checked && pick_valid && pick_kind == PICK_EVENT) begin
+      pick_one_hot : assert (pick_select == SELECT_BITS'(1) << (pick_buffer * GROUPS + pick_column / LANES));
     end
   end
 
