@@ -68,7 +68,7 @@ COMMON := flow/scripts/common.tcl $(FIXED) $(CONFIG)@Design
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: synth floorplan scan pdn place cts grt route eco final views layout-views sources signoff signoff-faults picture fourstate scan-shift ci ci-partition ci-top check-sdc check-faults check-targets check-targets-faults early early-synth clean FORCE
+.PHONY: synth floorplan scan pdn place cts grt route eco final views layout-views sources signoff signoff-faults picture fourstate scan-shift check-burst check-burst-faults ci ci-partition ci-top check-sdc check-faults check-targets check-targets-faults early early-synth clean FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD_DIR)/1_synth.v
@@ -281,6 +281,14 @@ fourstate:
 scan-shift: $(BUILD_DIR)/5_place.odb
 	tests/scan/run.sh $(LEVEL)
 
+# The merge's result-burst bench on its own, and on a copy of the RTL that
+# loses a beat in a dense burst, where every run must fail.
+check-burst:
+	tests/merge_burst/run.sh
+
+check-burst-faults:
+	tests/merge_burst/run.sh --faults
+
 # Sign-off's early run: constraints and taps of the placed database, or of
 # the synthesized netlist for a level that CI does not place.
 early: $(BUILD_DIR)/5_place.odb
@@ -292,6 +300,8 @@ early-synth: $(BUILD_DIR)/1_synth.v
 include flow/mk/flat_ir.mk
 
 include flow/mk/hier_checks.mk
+
+include flow/mk/capture.mk
 
 include flow/mk/layout_checks.mk
 
@@ -310,11 +320,14 @@ signoff:
 	flow/scripts/signoff.sh
 
 signoff-faults:
+	$(MAKE) check-burst-faults
 	$(MAKE) LEVEL=pca_channel check-em-faults check-tm2-faults check-trunk-faults
 	$(MAKE) LEVEL=cunene_pca check-flat-timing-faults check-clock-tree-faults check-flat-ir-faults
 	$(MAKE) LEVEL=pca_channel check-handoff-faults
 	$(MAKE) LEVEL=cunene_pca check-handoff-faults
 	$(MAKE) LEVEL=cunene_pca check-antenna-strict-faults
+	$(MAKE) LEVEL=pca_channel capture-sim-faults
+	$(MAKE) LEVEL=cunene_pca capture-sim-faults
 
 # ----------------------------------------------------------------------------
 # Continuous integration

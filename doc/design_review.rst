@@ -5,8 +5,9 @@ Cunene-PCA design review
 The plan was reviewed from the requirements and the plan alone, by working
 concrete cases through it. A second review of the plan and the requirements
 added the cases S1 to S6, and a review of the closure at the frozen outline
-added R1 to R4. Each finding that held is listed below with its fix
-and the test or run that covers it. A row stays open until that test or run
+added R1 to R4. R5 is the capture mode, which release 1.1 left untimed and
+unsimulated. Each finding that held is listed below with its fix and the
+test or run that covers it. A row stays open until that test or run
 passes.
 
 
@@ -152,3 +153,10 @@ the run that decided it.
      - A stricter copy of the kit's antenna deck, made at run time, runs on the top's final GDS (``make check-antenna-strict``), and nets over a ratio of 220 are fixed in the flow.
      - ``make check-antenna-strict``, which fails on a marker over 220 (``make check-antenna-strict-faults``)
      - closed: T18 passes with one gate over 200, the threshold SRAM's A_ADDR[6] at 205.0, which stands with its reason in run record "Release 1.0"; T17 passed at 198.5 and T15 at 199.2. The working checkout's build T16 failed at 243.2 on a tie net into a partition SRAM's BIST address, a build that the clean clones do not repeat
+   * - R5
+     - medium
+     - Capture (``scan_en`` 0, ``test_mode`` 1) was neither timed nor simulated, although ``test_mode`` bypasses both reset synchronizers, so that every flop's reset comes straight from ``rst_core_n`` or ``rst_link_n``.
+     - Capture constraints at the 40 ns shift period, with both resets timed from the falling edge of their own clock and without the functional reset exception. A capture session of the flat timing at slow and fast checks recovery and removal on every reset pin and fails on a pin released by anything but the two die pins. A capture simulation of each level's final netlist loads random chains, pulses one clock per domain and compares every flop with the next state taken from its pins before the edge.
+     - ``make check-flat-timing`` (capture sessions), which fails with the functional reset exception, with the bypass off and with the link reset released 0.5 ns before a capture edge (``make check-flat-timing-faults``); ``make capture-sim`` at both levels, which fails on a copy of the netlist with one flop's SCE tied high and names that flop (``make capture-sim-faults``)
+     - closed: on T20's final files capture passes at both corners (worst recovery 10.187 ns and removal 19.949 ns, hold +0.112 / +0.024 ns at slow / fast), and the capture simulation passes on P20 (2,698 flops) and T20 (21,818 flops in two patterns) with no flop X
+

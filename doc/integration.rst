@@ -293,16 +293,20 @@ Signal                            func          shift         capture
 ``scan_en``                       0             1             0
 ``test_mode``                     0             1             1
 ``rst_core_n``, ``rst_link_n``    functional    1             1
-clock period                      7.518 and     40 ns on      not timed
-                                  10.0 ns       both clocks
+clock period                      7.518 and     40 ns on      40 ns, one
+                                  10.0 ns       both clocks   clock pulsed
 ================================  ============  ============  ============
 
 Clock gates take their test enable from ``scan_en``, so every gated branch
 clocks while the chains shift. The SRAMs are not in the chains, and their
 BIST inputs are tied inactive. Shift is timed at 40 ns (25 MHz) on both
 clocks at slow and fast, and a shift through all 31 chains of the routed
-T20 netlist passed in simulation on the kit's cell models. Capture is not a
-timed mode and was not simulated.
+T20 netlist passed in simulation on the kit's cell models. Capture is timed
+at 40 ns in the flat timing of the die (``cunene_pca_capture.sdc``), with
+one clock pulsed a pattern. Both resets reach every flop straight from
+their pins in capture, are held at 1 through a normal capture, and may move
+only while their own clock is low. One capture a domain was simulated on
+the final netlist of each level.
 
 
 9. Views

@@ -29,13 +29,15 @@ partition  ``pca_channel``  ``u_chan0`` to         3 each  17,000             16
 =========  ===============  =====================  ======  =================  ===============
 
 The trial figures count cells without buffers and tie cells. The partition
-is within 5% of its estimate. The top is 2.5 times its estimate, because the
-merge keeps four line buffers of 32 columns and four channels in flops and
-each channel's result queue holds sixteen beats in a shift register; the
-function needs both, so the top stays at its measured size. The frozen RTL
-maps to 38,272 top cells with the delay-oriented mapper that the partition
-uses and to 29,493 with the area-recovering mapper that the top now uses,
-whose placed timing is no worse (section 7.1 and the run table).
+is within 5% of its estimate. The top of release 1.1 was 2.5 times its
+estimate, because the merge kept four line buffers of 32 columns and four
+channels in flops and each channel's result queue held sixteen beats in a
+shift register. Release 1.2 files each channel's beats straight into a
+result store of three line buffers (section 4.1), and the top maps to 19,913
+cells of its own with the area-recovering mapper that the top uses. The RTL
+of release 1.1 mapped to 38,272 top cells with the delay-oriented mapper
+that the partition uses and to 29,493 with the area-recovering one, whose
+placed timing was no worse (run table).
 
 The sizing parameter ``LANES`` (package ``pca_pkg``) is the number of pixels a
 channel takes each cycle. The specification accepts 2 to 4; the design is
@@ -178,10 +180,39 @@ Unit                   Clock           Function
 ``pca_cfg_parser``     core            packet parser, global registers, channel writes, threshold writes
 ``pca_tick_gen``       core            slot counter, phase accumulator, line number, threshold table
 tick distribution      core            equal-depth pipeline to the four partitions
-``pca_merge``          core            four line buffers selected by tag; record builder
+``pca_merge``          core            result store of three line buffers used in turn; record builder
 ``pca_event_fifo``     core to link    two 256x32 two-port macros as one 256x64 FIFO
 ``pca_link_tx``        link            64-bit AXI4-Stream master
 =====================  ==============  ===================================================================
+
+4.1 Merge
+---------
+
+Each channel's result beat is written from the top's port register straight
+into an entry of its own, one for each line buffer, channel and column
+group, so the merge takes a beat from every channel in every cycle and no
+beat waits. A beat is filed in the open buffer whose line has the beat's
+tag, and only for a channel that was enabled when the line's tick left.
+Buffers are used in turn, one for each tick. Tick L+2 closes line L at most
+80 cycles after it leaves the generator, the line's records follow within
+36 cycles, and tick L+3 leaves 256 cycles after tick L+2, so three buffers
+hold every line that can be open or waiting to be written (assertion
+``buffer_written_out``).
+
+Queues in front of a merge of one row a cycle cannot be sized from the
+interface specification's own figures. A release stalled by idle count
+cycles leaves the next tick pending, and framing errors on beat 7 of the
+following samples let that tick's release and the next one follow at once,
+so a channel delivers 23 result beats in 24 cycles (run record "Merge area
+and the result store").
+
+The record builder writes a closed line column by column in three cycles: it
+picks the next hit column, reads the column's entries of the four channels
+through a registered one-hot select of buffer and group, and ranks the
+channels and forms the record. A channel's completion is seen three cycles
+after its last beat, so a line closes in the cycle that the record windows
+of the interface specification assume. The store holds 3 x 4 x 8 entries of
+76 bits, 7,296 scan flops with no data select.
 
 
 5. Latency and rate

@@ -88,3 +88,14 @@ scheme = "qualified"
 from   = ["u_link_rx.entry[*]_reg"]
 to     = ["beat_data[*]_reg", "beat_last_reg"]
 reason = "inbound FIFO words, read by the core only once the synchronized Gray write pointer has passed them"
+
+# ----------------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------------
+# Four channels deliver their densest result bursts at once (two releases
+# back to back behind a stalled one), in rounds whose channel order follows
+# the seed.
+[[extra_bench]]
+top      = "cunene_pca_burst_tb"
+files    = ["model/pca_model_pkg.sv", "tests/merge_burst/cunene_pca_burst_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]

@@ -79,8 +79,17 @@ proc write_report {file lines} {
 set netlist     $::env(FLAT_NETLIST)
 set spef        $::env(FLAT_SPEF)
 set block_files [expr {[info exists ::env(FLAT_BLOCKS)] ? $::env(FLAT_BLOCKS) : ""}]
-set sdc         [sdc_file $mode]
+set sdc         [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : ""}]
 set fault_sdc   [expr {[info exists ::env(FLAT_FAULT)] ? $::env(FLAT_FAULT) : ""}]
+
+# Capture is timed here only, so the level's own list of modes does not
+# hold it, and FLAT_SDC names its constraints.
+if {$sdc eq "" && [dict exists $sdc_files $mode]} {
+  set sdc [sdc_file $mode]
+}
+if {$sdc eq ""} {
+  utl::error FLW 307 "no constraints for mode $mode: $level lists none and FLAT_SDC is not set"
+}
 
 if {[llength $block_files] != 3 * [llength $blocks]} {
   utl::error FLW 300 "FLAT_BLOCKS needs a netlist and a SPEF for each of: $blocks"
@@ -306,12 +315,15 @@ foreach {check side} {setup max hold min} {
 # ----------------------------------------------------------------------------
 # Reset recovery and removal
 # ----------------------------------------------------------------------------
-# Every flop's asynchronous reset is released by a synchronizer in its own
-# domain, so recovery and removal are clocked checks on every reset pin,
-# across the partition edge too. Only the synchronizers' own reset pins come
-# straight from the die pins, with the SDC's bound in place of recovery and
-# no removal. A reset pin with no check, or any other pin without removal,
-# fails.
+# In the functional mode every flop's asynchronous reset is released by a
+# synchronizer in its own domain, so recovery and removal are clocked checks
+# on every reset pin, across the partition edge too. Only the synchronizers'
+# own reset pins come straight from the die pins, with the SDC's bound in
+# place of recovery and no removal. In capture test_mode bypasses the
+# synchronizers, so every reset pin must be released from rst_core_n or
+# rst_link_n and checked against the capture clock, the synchronizers' own
+# pins included. A reset pin with no check, or any other pin without
+# removal, fails. Shift holds both reset pins inactive.
 proc reset_pins {} {
   return [get_pins -quiet -hierarchical */RESET_B]
 }
@@ -341,12 +353,16 @@ proc pin_slack {pin side} {
 }
 
 line
-if {$mode ne "func"} {
-  line "Reset recovery and removal: measured in the functional mode only"
+set reset_ports  {rst_core_n rst_link_n}
+set reset_worst  {}
+if {$mode eq "shift"} {
+  line "Reset recovery and removal: not measured, the shift constraints hold both reset pins inactive"
 } else {
+  set bypassed [expr {$mode eq "capture"}]
   set groups [dict create]
   set unchecked {}
   set port_released {}
+  set checked {}
   set tied 0
   foreach pin [reset_pins] {
     set name [get_full_name $pin]
@@ -362,13 +378,14 @@ if {$mode ne "func"} {
     }
     if {$removal eq {}} {
       set path [lindex [find_timing_paths -to $pin -path_delay max] 0]
-      if {[llength $path] && [get_property [get_property $path startpoint] direction] eq "input"} {
+      if {!$bypassed && [llength $path] && [get_property [get_property $path startpoint] direction] eq "input"} {
         lappend port_released $name
       } else {
         lappend unchecked $name
       }
       continue
     }
+    lappend checked $pin
     set group [owner $name]
     if {![dict exists $groups $group]} {
       dict set groups $group [dict create count 0 recovery {1e9 {}} removal {1e9 {}}]
@@ -389,6 +406,8 @@ if {$mode ne "func"} {
   if {![dict size $groups]} {
     miss "no reset pin with a clocked recovery and removal check"
   }
+  set worst_recovery 1e9
+  set worst_removal  1e9
   foreach group [lsort [dict keys $groups]] {
     set entry [dict get $groups $group]
     lassign [dict get $entry recovery] recovery recovery_pin
@@ -403,11 +422,64 @@ if {$mode ne "func"} {
     if {$removal < 0} {
       miss "reset removal [ns $removal] ns at $removal_pin"
     }
+    set worst_recovery [expr {min($worst_recovery, $recovery)}]
+    set worst_removal  [expr {min($worst_removal, $removal)}]
+  }
+  if {[dict size $groups]} {
+    set reset_worst [list [ns $worst_recovery] [ns $worst_removal]]
   }
   line "  tied inactive: $tied"
-  line "  released from a die pin, with the SDC's bound and no removal: [llength $port_released]"
-  foreach name $port_released {
-    line "    $name"
+  if {!$bypassed} {
+    line "  released from a die pin, with the SDC's bound and no removal: [llength $port_released]"
+    foreach name $port_released {
+      line "    $name"
+    }
+  }
+
+  # The worst recovery path of each checked pin names what releases it.
+  if {$bypassed && [llength $checked]} {
+    set released [dict create]
+    foreach port $reset_ports {
+      dict set released $port 0
+    }
+    set elsewhere {}
+    set ends [find_timing_paths -to $checked -path_delay max -group_path_count [llength $checked] -endpoint_path_count 1]
+    set reached [dict create]
+    foreach end $ends {
+      set name  [get_full_name [$end pin]]
+      set start [get_full_name [get_property $end startpoint]]
+      dict set reached $name 1
+      if {[dict exists $released $start]} {
+        dict incr released $start
+      } else {
+        lappend elsewhere "$name from $start"
+      }
+    }
+    foreach pin $checked {
+      if {![dict exists $reached [get_full_name $pin]]} {
+        lappend elsewhere "[get_full_name $pin] from no path"
+      }
+    }
+
+    # A second path from a synchronizer would hide behind a worse one from
+    # the die pin.
+    foreach end [find_timing_paths -from [all_registers] -to $checked -path_delay max \
+        -group_path_count 20 -endpoint_path_count 1] {
+      set text "[get_full_name [$end pin]] from [get_full_name [get_property $end startpoint]]"
+      if {$text ni $elsewhere} {
+        lappend elsewhere $text
+      }
+    }
+    dict for {port count} $released {
+      line "  released from the die pin $port: $count"
+    }
+    if {[llength $elsewhere]} {
+      line "  released by another startpoint: [llength $elsewhere]"
+      foreach text [lrange $elsewhere 0 19] {
+        line "    $text"
+      }
+      miss "[llength $elsewhere] reset pins released by another startpoint than $reset_ports"
+    }
   }
   if {[llength $unchecked]} {
     line "  without a clocked check: [llength $unchecked]"
@@ -488,8 +560,12 @@ if {$mode eq "func"} {
 line
 lassign $summary(setup) setup_wns setup_tns setup_failing
 lassign $summary(hold)  hold_wns  hold_tns  hold_failing
-line [format "summary %s %s setup %s %s %d hold %s %s %d" $mode $corner \
-  $setup_wns $setup_tns $setup_failing $hold_wns $hold_tns $hold_failing]
+set reset_text ""
+if {[llength $reset_worst]} {
+  set reset_text [format " recovery %s removal %s" {*}$reset_worst]
+}
+line [format "summary %s %s setup %s %s %d hold %s %s %d%s" $mode $corner \
+  $setup_wns $setup_tns $setup_failing $hold_wns $hold_tns $hold_failing $reset_text]
 if {[llength $failures]} {
   line "FAIL flat timing $mode $corner: [join $failures {; }]"
 } else {

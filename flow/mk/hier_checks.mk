@@ -49,7 +49,9 @@ $(sort $(final_files)):
 # Flat sessions
 # ----------------------------------------------------------------------------
 # One sta session for each mode and corner reads every level's netlist and
-# SPEF. The functional session measures the clock tree as well.
+# SPEF. The functional session measures the clock tree as well. Capture is
+# timed in these sessions only, so the flow's modes build nothing for it.
+FLAT_MODES  := $(MODES) capture
 flat_report = $(HIER_REPORTS)/flat_timing_$(1)_$(2).txt
 
 # flat_session: mode, corner
@@ -59,10 +61,11 @@ $(call flat_report,$(1),$(2)): $(call flat_inputs,$(2)) constraints/$(LEVEL)_$(1
 	@mkdir -p $(HIER_REPORTS) $(HIER_LOGS)
 	MODE=$(1) CORNER=$(2) FLAT_REPORTS=$(HIER_REPORTS) FLAT_NETLIST=$(abspath $(TOP_NETLIST)) \
 	  FLAT_SPEF=$(call top_spef,$(2)) FLAT_BLOCKS="$(call flat_blocks,$(2))" FLAT_FAULT=$(FLAT_FAULT) \
+	  FLAT_SDC=constraints/$(LEVEL)_$(1).sdc \
 	  $(TIMED) $(STA) flow/checks/flat_timing.tcl > $(HIER_LOGS)/flat_timing_$(1)_$(2).log 2>&1 \
 	  || { tail -5 $(HIER_LOGS)/flat_timing_$(1)_$(2).log; exit 1; }
 endef
-$(foreach mode,$(MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))
 
 # The functional session writes the clock report beside its own.
 $(HIER_REPORTS)/clock_tree_%.txt: $(call flat_report,func,%)
@@ -82,7 +85,7 @@ define verdicts
 	@! grep -q '^FAIL ' $(2)
 endef
 
-check-flat-timing: $(foreach mode,$(MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_report,$(mode),$(corner))))
+check-flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_report,$(mode),$(corner))))
 	$(call verdicts,$^,$(HIER_REPORTS)/flat_timing.txt)
 
 check-clock-tree: $(foreach corner,$(FLAT_CORNERS),$(HIER_REPORTS)/clock_tree_$(corner).txt)
@@ -91,36 +94,41 @@ check-clock-tree: $(foreach corner,$(FLAT_CORNERS),$(HIER_REPORTS)/clock_tree_$(
 # ----------------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------------
-# Each fault adds a fragment from tests/cases to the functional constraints
-# at the slow corner, and its session must fail for the reason named after
-# the colon.
-FLAT_FAULTS  := unmatched_name:SDC unclocked_leaf:check_setup setup_uncertainty:setup hold_uncertainty:hold \
-                reset_removal:reset
-CLOCK_FAULTS := late_leaf:insertion
+# Each fault adds a fragment from tests/cases to one mode's constraints at
+# the slow corner, and its session must fail for the reason named after the
+# colon (dots stand for spaces). The capture faults put the functional
+# mode's reset exception back, turn the synchronizer bypass off and release
+# the link reset just before a capture edge.
+FLAT_FAULTS    := unmatched_name:SDC unclocked_leaf:check_setup setup_uncertainty:setup hold_uncertainty:hold \
+                  reset_removal:reset
+CAPTURE_FAULTS := capture_reset_hold:without.recovery.or.removal capture_bypass_off:another.startpoint \
+                  capture_link_removal:reset.removal
+CLOCK_FAULTS   := late_leaf:insertion
 
-# fault_runs: check, script report name, faults
+# fault_runs: case folder, mode, report, faults
 define fault_runs
-	@set -e; for entry in $(3); do \
-	  fault=$${entry%%:*}; reason=$${entry#*:}; out=$(HIER_REPORTS)/faults/$$fault; \
+	@set -e; for entry in $(4); do \
+	  fault=$${entry%%:*}; reason=$$(echo "$${entry#*:}" | tr . ' '); out=$(HIER_REPORTS)/faults/$$fault; \
 	  rm -rf $$out; mkdir -p $$out; \
-	  MODE=func CORNER=slow FLAT_REPORTS=$$out FLAT_NETLIST=$(abspath $(TOP_NETLIST)) \
+	  MODE=$(2) CORNER=slow FLAT_REPORTS=$$out FLAT_NETLIST=$(abspath $(TOP_NETLIST)) \
 	    FLAT_SPEF=$(call top_spef,slow) FLAT_BLOCKS="$(call flat_blocks,slow)" \
-	    FLAT_FAULT=tests/cases/$(1)/$$fault.sdc \
+	    FLAT_SDC=constraints/$(LEVEL)_$(2).sdc FLAT_FAULT=tests/cases/$(1)/$$fault.sdc \
 	    $(STA) flow/checks/flat_timing.tcl > $$out/session.log 2>&1 \
 	    || { tail -5 $$out/session.log; echo "$@: $$fault: the session did not finish"; exit 1; }; \
-	  verdict=$$(grep -h '^PASS \|^FAIL ' $$out/$(2) || true); \
+	  verdict=$$(grep -h '^PASS \|^FAIL ' $$out/$(3) || true); \
 	  case "$$verdict" in \
-	    FAIL*$$reason*) echo "$@: $$fault caught: $$verdict" ;; \
+	    FAIL*"$$reason"*) echo "$@: $$fault caught: $$verdict" ;; \
 	    *) echo "$@: $$fault was not caught for $$reason: $${verdict:-no verdict}"; exit 1 ;; \
 	  esac; \
 	done
 endef
 
-check-flat-timing-faults: $(call flat_inputs,slow)
-	$(call fault_runs,flat_timing,flat_timing_func_slow.txt,$(FLAT_FAULTS))
+check-flat-timing-faults: $(call flat_inputs,slow) constraints/$(LEVEL)_capture.sdc
+	$(call fault_runs,flat_timing,func,flat_timing_func_slow.txt,$(FLAT_FAULTS))
+	$(call fault_runs,flat_timing,capture,flat_timing_capture_slow.txt,$(CAPTURE_FAULTS))
 
 check-clock-tree-faults: $(call flat_inputs,slow)
-	$(call fault_runs,clock_tree,clock_tree_slow.txt,$(CLOCK_FAULTS))
+	$(call fault_runs,clock_tree,func,clock_tree_slow.txt,$(CLOCK_FAULTS))
 
 # ----------------------------------------------------------------------------
 # Hand-off set
@@ -138,6 +146,7 @@ HANDOFF_ABS    := $(abspath $(HANDOFF_DIR))
 HANDOFF_SET    := $(HANDOFF_ABS)/$(LEVEL).gds $(HANDOFF_ABS)/$(LEVEL).v $(HANDOFF_ABS)/$(LEVEL).chains \
   $(foreach corner,$(CORNERS),$(HANDOFF_ABS)/$(LEVEL)_$(corner).spef) \
   $(foreach mode,$(MODES),$(HANDOFF_ABS)/$(LEVEL)_$(mode).sdc) \
+  $(if $(BLOCKS),$(HANDOFF_ABS)/$(LEVEL)_capture.sdc) \
   $(HANDOFF_ABS)/$(LEVEL)_scan.txt $(HANDOFF_ABS)/$(LEVEL)_em.txt \
   $(if $(BLOCKS),$(HANDOFF_ABS)/$(LEVEL)_ir.txt $(HANDOFF_ABS)/$(LEVEL)_ir_drop.png)
 

@@ -371,6 +371,7 @@ foreach mode [dict keys $sdc_files] {
 }
 lappend expected $top_module.chains {} ${top_module}_scan.txt {} ${top_module}_em.txt {}
 if {[llength $blocks]} {
+  lappend expected ${top_module}_capture.sdc constraints/${top_module}_capture.sdc
   lappend expected ${top_module}_ir.txt {} ${top_module}_ir_drop.png {}
 }
 

@@ -63,6 +63,13 @@ step antenna_cunene_pca make LEVEL=cunene_pca VIEW_SOURCE=6_final check-antenna-
 # above and the flat IR run, and the flat timing reads the set's SPEFs.
 step flat_ir      make LEVEL=cunene_pca VIEW_SOURCE=6_final check-flat-ir
 step handoff      make VIEW_SOURCE=6_final handoff-all
+
+# The capture simulation loads the chains in the order of the hand-off
+# chains files, so it follows the hand-off set.
+for level in pca_channel cunene_pca; do
+  step "capture_$level"  make LEVEL=$level VIEW_SOURCE=6_final capture-sim
+done
+
 step flat_timing  make LEVEL=cunene_pca VIEW_SOURCE=6_final check-flat-timing
 step clock_tree   make LEVEL=cunene_pca VIEW_SOURCE=6_final check-clock-tree
 step fourstate    make fourstate
