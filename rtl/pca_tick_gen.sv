@@ -29,6 +29,7 @@ module pca_tick_gen
   localparam logic [SLOT_BITS-1:0] LOAD_CYCLE     = 8'd1;
   localparam logic [SLOT_BITS-1:0] MULTIPLY_FIRST = 8'd2;
   localparam logic [SLOT_BITS-1:0] MULTIPLY_LAST  = 8'd17;
+  localparam logic [SLOT_BITS-1:0] SETTLED_CYCLE  = 8'd18;
   localparam logic [SLOT_BITS-1:0] LAST_CYCLE     = 8'(BEATS - 1);
 
   // ----------------------------------------------------------------------------
@@ -115,6 +116,26 @@ module pca_tick_gen
   // Phase accumulator, tick and line number
   // ----------------------------------------------------------------------------
 
+  // The product is complete after the last multiply step and the phase moves
+  // only in the slot's last cycle, so the next phase, the tick and the next
+  // line number are registered in the cycle after the multiply and applied
+  // at the slot's end, off the slot-end timing path.
+  logic                 next_tick;
+  logic [15:0]          next_phase;
+  logic [LINE_BITS-1:0] next_line;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      next_tick  <= 1'b0;
+      next_phase <= '0;
+      next_line  <= '0;
+    end else if (slot == SETTLED_CYCLE) begin
+      next_tick  <= (phase_sum[17:16] != 2'b00);
+      next_phase <= phase_sum[15:0];
+      next_line  <= tick_line + 1'b1;
+    end
+  end
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       phase      <= '0;
@@ -122,9 +143,9 @@ module pca_tick_gen
       tick_line  <= '0;
       tick_zone  <= '0;
     end else if (slot == LAST_CYCLE) begin
-      phase      <= phase_sum[15:0];
-      tick_valid <= (phase_sum[17:16] != 2'b00);
-      tick_line  <= tick_line + LINE_BITS'(phase_sum[17:16] != 2'b00);
+      phase      <= next_phase;
+      tick_valid <= next_tick;
+      tick_line  <= next_tick ? next_line : tick_line;
       tick_zone  <= zone_sample;
     end else begin
       tick_valid <= 1'b0;
