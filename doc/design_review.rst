@@ -6,7 +6,8 @@ The plan was reviewed from the requirements and the plan alone, by working
 concrete cases through it. A second review of the plan and the requirements
 added the cases S1 to S6, and a review of the closure at the frozen outline
 added R1 to R4. R5 is the capture mode, which release 1.1 left untimed and
-unsimulated. Each finding that held is listed below with its fix and the
+unsimulated. The merge of release 1.2 was reviewed the same way from the
+requirements and the plan, which added M1 to M4. Each finding that held is listed below with its fix and the
 test or run that covers it. A row stays open until that test or run
 passes.
 
@@ -159,4 +160,27 @@ the run that decided it.
      - Capture constraints at the 40 ns shift period, with both resets timed from the falling edge of their own clock and without the functional reset exception. A capture session of the flat timing at slow and fast checks recovery and removal on every reset pin and fails on a pin released by anything but the two die pins. A capture simulation of each level's final netlist loads random chains, pulses one clock per domain and compares every flop with the next state taken from its pins before the edge.
      - ``make check-flat-timing`` (capture sessions), which fails with the functional reset exception, with the bypass off and with the link reset released 0.5 ns before a capture edge (``make check-flat-timing-faults``); ``make capture-sim`` at both levels, which fails on a copy of the netlist with one flop's SCE tied high and names that flop (``make capture-sim-faults``)
      - closed: on T20's final files capture passes at both corners (worst recovery 10.187 ns and removal 19.949 ns, hold +0.112 / +0.024 ns at slow / fast), and the capture simulation passes on P20 (2,698 flops) and T20 (21,818 flops in two patterns) with no flop X
-
+   * - M1
+     - high
+     - The plan's result store gave entries no valid state, so a channel that is missing from a line, or was disabled at its tick, would carry the hits of the line that last used the buffer.
+     - Every entry has a written flag, reset with the core and cleared when its buffer opens, and only written entries carry hits; the plan states it (section 4.1).
+     - bench runs ``gains``, ``fill``, ``reconfig``, ``stall``, ``framing`` and ``reset_core``, and the burst bench, all of which fail on a copy of the RTL whose records ignore the written flags
+     - closed: the RTL of 50ea3e7 holds the flags; the locked bench passes 16 of 16, and the copy without them fails 6 of 16 runs and every burst run
+   * - M2
+     - high
+     - The plan still sized the north strip from release 1.1's 991,768 um2 of top cells, which would leave release 1.2's top near 40% of its strip and fail the target check.
+     - The strip is derived from release 1.2's netlist, 782,303 um2 with repair, at 525.42 um; the die is 3,670.08 x 1,799.28 um (section 7.1). The locked die-area bar stays at release 1.1's 6,992,000 um2.
+     - ``make check-targets`` on the placed top (utilization within one point of 54%)
+     - open until the release 1.2 build passes the target check
+   * - M3
+     - medium
+     - The interface specification gives neither the cycle in which a line closes nor the order of a status request that arrives as a line closes, so two readings order the records differently.
+     - None in release 1.2, whose interface specification stays as released. Lines close in the same cycle as in release 1.1 (completion seen three cycles after the last beat, 80 cycles after the second later tick), so the order is release 1.1's.
+     - the locked bench and the reference model, whose record windows are release 1.1's
+     - open: the interface specification is held at release 1.1
+   * - M4
+     - low
+     - The plan bounded a line's records at 36 cycles after its close, which misses a status record that goes ahead of the line.
+     - The bound is 37 cycles, still far inside the 176 cycles between the latest close and the next tick.
+     - assertion ``buffer_written_out`` in every bench run
+     - closed: the locked bench and the burst bench pass with the assertion

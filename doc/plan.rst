@@ -193,9 +193,14 @@ into an entry of its own, one for each line buffer, channel and column
 group, so the merge takes a beat from every channel in every cycle and no
 beat waits. A beat is filed in the open buffer whose line has the beat's
 tag, and only for a channel that was enabled when the line's tick left.
+Every entry has a written flag, reset with the core and cleared when its
+buffer opens, and only written entries carry hits into the records, so a
+channel that is missing or was disabled leaves nothing of an older line.
 Buffers are used in turn, one for each tick. Tick L+2 closes line L at most
 80 cycles after it leaves the generator, the line's records follow within
-36 cycles, and tick L+3 leaves 256 cycles after tick L+2, so three buffers
+37 cycles (32 event records, the missing-channel record, one status record
+that can go ahead and the pipeline), and tick L+3 leaves 256 cycles after
+tick L+2, so three buffers
 hold every line that can be open or waiting to be written (assertion
 ``buffer_written_out``).
 
@@ -262,8 +267,8 @@ Ports            Budget           Derivation
 7.1 Outline
 -----------
 
-The outline is derived from the measured areas of the RTL frozen at commit
-9b15f62. The utilization of a level is its own placed cells and SRAMs over
+The partition's outline is derived from the measured areas of the RTL frozen
+at commit 9b15f62, and the north strip from those of release 1.2. The utilization of a level is its own placed cells and SRAMs over
 the area that holds them, measured after placement with scan flops, tie
 cells and repair buffers in. A partition is held to 52% of its core and the
 top to 54% of the north strip less the keep-out. The derivation is listed
@@ -280,19 +285,20 @@ partition width        2P macro 702.83 um + 176 um east column, so that the     
 partition core height  core / 878.40 um of core width, in 317 rows of 3.78 um    1,198.26 um
 partition height       core height plus one row of margin north and south        1,205.82 um
 die width              4 partitions + 3 channels and 2 edge bands of 29.76 um    3,670.08 um
-top cells              synthesized with scan flops, one shared tie cell for      991,768 um2
+top cells              synthesized with scan flops, one shared tie cell for      782,303 um2
                        6.8 tied pins, plus 6% for placement repair
 top SRAMs              49,489 + 2 x 96,266 um2                                   242,022 um2
-north strip height     ((991,768 + 242,022) / 0.54 + 22,500 keep-out) / die      631.26 um
-                       width, in 167 whole rows
+north strip height     ((782,303 + 242,022) / 0.54 + 22,500 keep-out) / die      525.42 um
+                       width, in 139 whole rows
 south and north bands  nine rows, for a pair of 10 um TopMetal2 straps 5 um      34.02 um
                        apart
-die height             34.02 + 1,205.82 + 631.26 + 34.02                          1,905.12 um
-aspect                 die width / die height                                    1.93
+die height             34.02 + 1,205.82 + 525.42 + 34.02                          1,799.28 um
+aspect                 die width / die height                                    2.04
 =====================  ========================================================  ==============
 
-The sign-off configuration holds each level's area to this outline, at most
-1,061,600 um2 for the partition and 6,992,000 um2 for the die. The repair
+The die is 6,603,532 um2. The sign-off configuration holds the partition to
+at most 1,061,600 um2 and the die to at most 6,992,000 um2, the outline of
+release 1.1, whose strip was 631.26 um high. The repair
 allowance of the top is the 6.0% that placement added in run T15, where the
 9% of the first placed run had left the strip 15 um higher than needed. The
 partition's nine rows come from the input band and the accumulate band,
@@ -300,9 +306,9 @@ which were 34% and 31% full in run P16 against 44% in the detector band.
 Placed utilization must lie within one point of the target (target check).
 The edge bands and channels are 29.76 um, one TopMetal1 strap pitch of the
 top grid, so that every band and channel carries a strap pair. The top
-holds about 29,500 cells of its own against the estimate of 12,000, mostly
-the merge's four line buffers and its result queues of 16 beats, so its
-strip is 631 um high where the estimate gave 250 um. Every flop of the kit
+holds about 20,000 cells of its own against the estimate of 12,000, mostly
+the merge's result store, so its strip is 525 um high where the estimate
+gave 250 um (631 um in release 1.1, with the result queues). Every flop of the kit
 has a reset pin, so a flop without a reset gets a tie cell; placement shares
 one tie cell among at most 8 tied pins within 60 um.
 
@@ -331,7 +337,7 @@ input (south)       248 um       ``u_input``, ``u_correct``, gain capture flops
 ==================  ===========  ==================================================
 
 The input band's units need about 163,000 um2 of cells with their placement
-padding, so the band is 263 um high; at 183 um it overflowed global route by
+padding, so the band is 248 um high; at 183 um it overflowed global route by
 1,106 (run P5).
 
 7.3 Top

@@ -33,8 +33,8 @@ module pca_merge
 );
 
   // A line closes at most 80 cycles after the second tick after it, and its
-  // records take at most 36 cycles more, while the third tick after it comes
-  // 256 cycles after the second. Three buffers therefore hold every line that
+  // records take at most 37 cycles more with a status record that goes ahead,
+  // while the third tick after it comes 256 cycles after the second. Three buffers therefore hold every line that
   // can be open or waiting to be written, and they are used in turn.
   localparam int BUFFERS      = 3;
   localparam int BUFFER_BITS  = 2;

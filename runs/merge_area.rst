@@ -75,7 +75,7 @@ dropped, and release 1.1's 16 entries can lose a beat under this input
 ----------------
 
 Tick L+2 closes line L at most 80 cycles after it leaves the generator, the
-line's records take at most 36 cycles after the close, and tick L+3 leaves
+line's records take at most 37 cycles after the close, and tick L+3 leaves
 256 cycles after tick L+2. Three buffers therefore hold every line that can
 be open or waiting to be written, against four. Used in turn, they save a
 quarter of the row store and of its reads, about 65,000 um2 (6.6%), with
