@@ -342,7 +342,10 @@ proc move_pin {iterm lowest wanted reason {stay 0}} {
     dict set ::nets $from loads [expr {[dict get $::nets $from loads] - 1}]
     dict set ::nets $name loads [expr {[dict get $::nets $name loads] + 1}]
   }
+  # A branch that took moved leaves may hold this round's delay nets, which
+  # are no move targets and carry no arrival.
   foreach below_net $own {
+    if {![dict exists $::nets $below_net]} continue
     dict set ::nets $below_net arrival [expr {[dict get $::nets $below_net arrival] + $shift}]
   }
   lappend ::touched_nets $from $name
