@@ -561,7 +561,9 @@ module pca_merge
 
   always_comb begin
     for (int chan = 0; chan < CHANNELS; chan++) begin
-      filed_twice[chan] = $countones({file[2][chan], file[1][chan], file[0][chan]}) > 1;
+      filed_twice[chan] = (file[0][chan] && file[1][chan])
+                       || (file[0][chan] && file[2][chan])
+                       || (file[1][chan] && file[2][chan]);
       group_again[chan] = 1'b0;
       for (int buffer = 0; buffer < BUFFERS; buffer++) begin
         if (file[buffer][chan] && written[buffer][chan][beat_group[chan]]) begin
