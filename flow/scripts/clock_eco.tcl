@@ -66,7 +66,11 @@ proc read_tree {port} {
     lassign [lindex $pending 0] net group depth
     set pending [lrange $pending 1 end]
     set driver [$net getFirstOutput]
-    set open [expr {$driver ne "NULL" && [is_clock_buffer [$driver getInst]] && [$net getName] ni $rule}]
+    # A delay chain is built for its own load, so its nets take no moved
+    # pins: in T22 three sinks moved 150 to 210 um onto an ECO delay net and
+    # left the tree with 197 ps of clock-pin slew at typical.
+    set open [expr {$driver ne "NULL" && [is_clock_buffer [$driver getInst]] && [$net getName] ni $rule
+                    && ![regexp {^clock(_eco)?_delay} [[$driver getInst] getName]]}]
     set arrival 0.0
     set place {0 0}
     if {$driver ne "NULL"} {
