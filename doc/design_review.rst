@@ -171,7 +171,7 @@ the run that decided it.
      - The plan still sized the north strip from release 1.1's 991,768 um2 of top cells, which would leave release 1.2's top near 40% of its strip and fail the target check.
      - The strip is derived from release 1.2's netlist, 782,303 um2 with repair, at 525.42 um; the die is 3,670.08 x 1,799.28 um (section 7.1). The locked die-area bar stays at release 1.1's 6,992,000 um2.
      - ``make check-targets`` on the placed top (utilization within one point of 54%)
-     - open until the release 1.2 build passes the target check
+     - closed: the placed top of run T22 measures 53.8% (``make check-targets``, band 53.0 to 55.0%)
    * - M3
      - medium
      - The interface specification gives neither the cycle in which a line closes nor the order of a status request that arrives as a line closes, so two readings order the records differently.

@@ -473,11 +473,12 @@ earlier than the first round's estimate.
 
 Every flop is a scan flop, and clock gates are sg13g2_slgcp_1 behind a wrapper
 with their test enable on ``scan_en``. Chains stay within one clock domain and
-one partition, with 800 flops at most. The top has 10,178 ``clk_core`` flops
-and 848 ``clk_link`` flops of its own, so it needs thirteen core chains (783
-flops at most) and two link chains of 424; each partition's 2,698 flops fill
-four chains of about 675. Ten core chains served the trial top of 7,553 core
-flops, and the result queues of 16 beats took it past 800 a chain. The
+one partition, with 800 flops at most. The top of release 1.2 has 8,965
+``clk_core`` flops and 848 ``clk_link`` flops of its own, in thirteen core
+chains of at most 690 flops and two link chains of 424; each partition's
+2,698 flops fill four chains of about 675. Ten core chains served the trial
+top of 7,553 core flops, and release 1.1's 10,178 core flops, with the
+result queues of 16 beats, needed thirteen of at most 783. The
 chains are listed below.
 
 ================  ========  ==================  =====================

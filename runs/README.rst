@@ -52,6 +52,9 @@ T18    b5fdee6     cunene_pca   ECO        +0.251    0.000      +0.080    0     
 T19    71e83e2     cunene_pca   ECO        +0.251    0.000      +0.080    0         0      3,670.08 x 1,905.12     clock_pad_round
 P20    e225712     pca_channel  ECO        +0.134    0.000      +0.024    0         0      880.32 x 1,205.82       release_1_1
 T20    e225712     cunene_pca   ECO        +0.251    0.000      +0.080    0         0      3,670.08 x 1,905.12     release_1_1
+T21    50ea3e7     cunene_pca   ECO        +0.153    0.000      +0.080    0         0      3,670.08 x 1,795.50     merge_area
+T22    6ff0fcc     cunene_pca   ECO        +0.745    0.000      +0.023    0         0      3,670.08 x 1,799.28     merge_area
+T23    dad766f     cunene_pca   ECO        +0.713    0.000      +0.080    0         n/r    3,670.08 x 1,799.28     merge_area
 =====  ==========  ===========  =========  ========  =========  ========  ========  =====  ======================  ========================
 
 T1 ran on an earlier partition abstract of 790.08 x 1,213.38 um and T2 on the
@@ -130,8 +133,18 @@ levels, and T20's are recorded in ``signoff.csv`` by a run of its own
 with ``--record``; ``signoff run --release`` passed on both (run record
 "Release 1.1").
 
+T21 and T22 are the first routed builds of the result store, in working
+trees with P20's partition. T21's figures are its sign-off run's timing and
+layout checks; its RTL check ran on the next commit's synthesis and does
+not count (run record "Merge area and the result store"). T22 adds the tick
+generator's staging and the ECO fix of commit 6ff0fcc; its sign-off run
+passed 28 checks and failed the clock check. T23 is T22's routed database
+with the ECO run again on commit dad766f's change (a tree at 6ff0fcc with
+that change alone), and only its clock and slack checks were run, so its DRC
+count is not reached. None of them is a clean-clone build.
+
 The RTL is frozen at commit 9b15f62, after the result-queue fix and the
-thirteen top core chains; every run from P11 and T6 on is built on it. The bench runs are recorded in ``bench_first_pass`` and ``bench_mutants``.
+thirteen top core chains; every run from P11 and T6 to T20 is built on it. The bench runs are recorded in ``bench_first_pass`` and ``bench_mutants``.
 
 The test command was run from a clean clone of commit a32d043 with an empty
 environment (``env -i`` with only ``PATH``): ``.ci/run`` passed in 6 min 42 s

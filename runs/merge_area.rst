@@ -156,3 +156,81 @@ only while ``build_buffer`` is 0 or 1, so the mutant changes nothing, and
 its proof did not finish in the command's time. The bars still pass: 93.3%
 of all mutants and 90.0% of the control mutants are caught by the design's
 own bench.
+
+5. Routed runs
+==============
+
+T21 is the first routed build of the result store (commit 50ea3e7). Its
+ECO's first round left 0.014 ns of setup on the tick generator's slot-end
+path, from the product through the phase sum to the 20-bit line counter,
+with every other path at 0.34 ns or more::
+
+    tick_line[16]_reg/D (sg13g2_sdfrbpq_1)    9.30    9.29    0.01 (MET)
+    tick_line[14]_reg/D (sg13g2_sdfrbpq_1)    9.29    9.23    0.06 (MET)
+
+The product is complete 238 cycles before the slot ends, so the tick
+generator now registers the next phase, tick and line number in the cycle
+after the multiply (commit e1cf50e), and the ports see the same ticks. T21
+ended at +0.153 / +0.080 ns. Its sign-off run passed DRC, LVS, antennas,
+the grid, IR drop and power (180.99 mW) on the shorter die, but its RTL,
+level and record checks fail: the synthesis of the new tick generator was
+written into the same build folder while the run read it, and the level
+and record checks compare against the partition report and release 1.1's
+figures. T21's logic figures are therefore not used.
+
+T22 (commit 6ff0fcc) adds the tick generator's change. Its first ECO round
+stopped in the clock moves, because a leaf that two other leaves had been
+moved under, behind delay buffers, was itself moved after them, and the
+shift of arrivals below it met a delay net of that round. The ECO now skips
+such nets (commit 6ff0fcc).
+
+T22's ECO ended at +0.745 ns of setup at slow. Its sign-off run passed 28
+checks and failed the clock check on three items::
+
+    fail port_skew/func/slow_1p08V_125C/clk_core: 0.53811 ns (at most 0.5),
+         tick_scale[6]_reg/CLK at 3.024, mean 2.486; 1 of 42 port registers over
+    fail slew/func/typ_1p20V_25C: 196.63 ps (at most 150), beat_data[7]_reg/CLK;
+         3 of 9813 pins over
+    fail slew/shift/typ_1p20V_25C: 196.63 ps (at most 150), beat_data[7]_reg/CLK;
+         3 of 9813 pins over
+
+The second ECO round had moved three ``beat_data`` sinks 150 to 210 um onto
+the net of a delay chain that the first round had built for one pin. They
+ended 0.22 ns later than estimated, at 0.308 ns of slew at slow, and the
+pad-only third round only reports such pins. The same round left the
+``tick_scale`` registers at 3.17 ns, the first of which, at the start of a
+scan chain, also holds the worst hold, +0.023 ns at fast from
+``scan_in[25]``. A delay chain's nets now take no moved pins (commit
+dad766f), and T23 is T22's routed database with the ECO run again on that
+change.
+
+The table below lists T22's figures beside release 1.1's.
+
+=====================================  ===================  ===================
+Figure                                 T20 (release 1.1)    T22
+=====================================  ===================  ===================
+top standard-cell area, placed         990,965 um2          782,625 um2
+top setup / hold, sign-off             +0.251 / +0.080 ns   +0.745 / +0.023 ns
+peak power                             183.97 mW            181.80 mW
+flat IR drop, VDD / VSS                20.64 / 20.11 mV     20.20 / 17.82 mV
+electromigration, top Metal1           0.407 mA/um          0.489 mA/um
+strict antenna, worst ratio            205.0                198.8
+sign-off checks                        30 passed            28 passed, clocks
+                                                            failed
+=====================================  ===================  ===================
+
+T23's ECO ended at +0.713 / +0.080 ns. Only the sign-off command's clock
+and slack checks and the flat clock check were run on it. The first two
+pass: clock-pin slew 130.7 ps at typical, port skew 0.173 ns, third-round
+branches left late 24 against T22's 327. The flat check fails::
+
+    clk_core over 19780 sinks:
+      earliest arrival         2.174 ns  u_merge.entry[3356]_reg/CLK
+      latest arrival           3.026 ns  u_merge.entry[2506]_reg/CLK
+      skew                     0.852 ns  limit 0.8 ns, goal 0.75 ns
+
+The latest entries sit behind a repeater that the second round's slew pass
+added, and the earliest under a gated branch that the pad-only round does
+not pad, so the next change belongs in those two passes of the clock ECO.
+DRC, LVS and the other checks were not run on T23.
+
