@@ -141,7 +141,10 @@ generator's staging and the ECO fix of commit 6ff0fcc; its sign-off run
 passed 28 checks and failed the clock check. T23 is T22's routed database
 with the ECO run again on commit dad766f's change (a tree at 6ff0fcc with
 that change alone), and only its clock and slack checks were run, so its DRC
-count is not reached. None of them is a clean-clone build.
+count is not reached. None of them is a clean-clone build. The test command
+passed from clean clones of commits 191975f (13 min 19 s) and 35d1083
+(7 min 22 s); a clean clone of 6ff0fcc failed it in the four-state run,
+on an assertion that Icarus evaluated wrongly (fixed in 191975f).
 
 The RTL is frozen at commit 9b15f62, after the result-queue fix and the
 thirteen top core chains; every run from P11 and T6 to T20 is built on it. The bench runs are recorded in ``bench_first_pass`` and ``bench_mutants``.
