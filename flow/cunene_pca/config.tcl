@@ -235,6 +235,11 @@ set eco_clock_pad_rounds {3}
 set eco_clock_skew       {clk_core 0.72 clk_link 0.72}
 set eco_clock_derate     {0.95 1.05}
 
+# The pad-only round's window may end this much (ns) past the first round's,
+# where branches ended later than their moves' estimates. One delay step
+# more would let a single late outlier pad most of the tree.
+set eco_clock_raise      0.15
+
 # Sign-off holds clock pins to 0.15 ns of slew at typical, which is 0.18 to
 # 0.20 ns at slow here. A branch moves only to a driver within reach (um).
 set eco_clock_slew       0.17

@@ -93,16 +93,24 @@ proc read_tree {port} {
     }
     $net setSigType CLOCK
     dict set ::nets [$net getName] [dict create port $port group $group open $open \
-      rule [expr {[$net getName] in $rule}] arrival $arrival place $place loads [llength [loads $net]]]
+      rule [expr {[$net getName] in $rule}] arrival $arrival routed $arrival place $place \
+      loads [llength [loads $net]]]
   }
 }
 
-# Latest and earliest sink arrival below a load pin.
+# Delay that this round's moves above a net have added to it. The pins and
+# the branch ends below it still carry their routed arrivals.
+proc net_shift {name} {
+  if {![dict exists $::nets $name]} {
+    return 0.0
+  }
+  return [expr {[dict get $::nets $name arrival] - [dict get $::nets $name routed]}]
+}
+
+# Latest and earliest sink arrival below a load pin, with the delay that
+# this round's edits have added above each sink.
 proc below {iterm} {
   set name [pin_name $iterm]
-  if {[dict exists $::pins $name late]} {
-    return [list [dict get $::pins $name late] [dict get $::pins $name early]]
-  }
   set inst [$iterm getInst]
   set late -1e9
   set early 1e9
@@ -113,11 +121,9 @@ proc below {iterm} {
       set early [expr {min($early, $load_early)}]
     }
   } elseif {[is_sink $inst]} {
-    set late [dict get $::pins $name arrival]
+    set late [expr {[dict get $::pins $name arrival] + [net_shift [[$iterm getNet] getName]]}]
     set early $late
   }
-  dict set ::pins $name late $late
-  dict set ::pins $name early $early
   return [list $late $early]
 }
 
@@ -245,6 +251,7 @@ foreach port $clock_ports {
       set end [expr {max($end, [pin_arrival [pin_name $iterm]] + $late_derate * $max_latency)}]
     }
     set skew [dict get $eco_clock_skew $port]
+    dict set scales $port [list $ratio $skew]
     set window [list [format %.3f [expr {($end - $skew) / $ratio}]] [format %.3f $end]]
     utl::info FLW 139 [format "%s: early-to-late ratio %.3f, skew target %.2f ns, window %.3f to %.3f ns" \
       $port $ratio $skew {*}$window]
@@ -258,13 +265,33 @@ foreach port $clock_ports {
 # own wires, whose late arrivals overshoot, the window climbed with each
 # round (clk_link from 1.922 to 2.653 ns at its start), and the second round
 # found every branch early.
+#
+# A pad-only round moves nothing, so no round follows whose moves could
+# overshoot. Its window ends at the later of the first round's end and the
+# latest sink that it finds, by at most eco_clock_raise, and the early
+# branches are padded up to the skew target below that end. Branches that
+# earlier rounds took past the first round's end are then inside the
+# window: in T25 a result-store entry behind a repeater ended 0.09 ns past
+# the end, and no later round can move it back.
+set round [expr {[info exists ::env(CLOCK_ROUND)] ? $::env(CLOCK_ROUND) : 1}]
+set pad_only [expr {[info exists eco_clock_pad_rounds] && $round in $eco_clock_pad_rounds}]
+if {![info exists eco_clock_raise]} {
+  set eco_clock_raise 0.0
+}
 if {$source ne "6_3_route"} {
   set channel [open $report_dir/6_4_clock_window.txt]
   set first [read $channel]
   close $channel
   set window_lines {}
   dict for {port window} $first {
-    if {[dict exists $eco_clock_skew $port]} {
+    if {[dict exists $eco_clock_skew $port] && $pad_only} {
+      lassign [dict get $scales $port] ratio skew
+      set found [lindex [dict get $windows $port] 1]
+      set end [expr {min(max([lindex $window 1], $found), [lindex $window 1] + $eco_clock_raise)}]
+      set window [list [format %.3f [expr {($end - $skew) / $ratio}]] [format %.3f $end]]
+      dict set windows $port $window
+      utl::info FLW 142 [format "%s: window %.3f to %.3f ns, the latest sink at %.3f ns" $port {*}$window $found]
+    } elseif {[dict exists $eco_clock_skew $port]} {
       dict set windows $port $window
       utl::info FLW 140 "$port: window $window ns of the first round"
     }
@@ -293,7 +320,8 @@ proc move_pin {iterm lowest wanted reason {stay 0}} {
   set here [dict get $::nets [$net getName]]
   set port [dict get $here port]
   lassign [dict get $::windows $port] window_early window_late
-  set arrival [dict get $::pins [pin_name $iterm] arrival]
+  set offset [net_shift [$net getName]]
+  set arrival [expr {[dict get $::pins [pin_name $iterm] arrival] + $offset}]
   lassign [below $iterm] late early
   lassign [location $inst] x y
   set own [nets_below $inst]
@@ -356,6 +384,11 @@ proc move_pin {iterm lowest wanted reason {stay 0}} {
   for {set i 0} {$i < $count} {incr i} {
     add_buffer $::cts_delay_buffer clock_eco_delay [list $iterm] $x $y
   }
+  # A moved sink's arrival is kept as its routed one less its new net's shift.
+  if {[is_sink $inst]} {
+    set new_net [[$iterm getNet] getName]
+    dict set ::pins [pin_name $iterm] arrival [expr {$arrival + $shift - [net_shift $new_net]}]
+  }
   lappend ::moved [$inst getName]
   set line [format "%-8s %s from %s to %s (%.0f um) with %d delay buffers: latest %.3f to %.3f ns" \
     $reason [pin_name $iterm] $from $name $distance $count $late [expr {$late + $shift}]]
@@ -386,8 +419,6 @@ utl::info FLW 137 [format "delay buffer step %.3f ns over %d buffers" $delay_ste
 # and sinks are padded, since a clock gate's branch also holds late sinks:
 # a delay buffer at the record gate took 0.13 ns of setup slack from its
 # registers' paths in the first trial.
-set round [expr {[info exists ::env(CLOCK_ROUND)] ? $::env(CLOCK_ROUND) : 1}]
-set pad_only [expr {[info exists eco_clock_pad_rounds] && $round in $eco_clock_pad_rounds}]
 if {$pad_only} {
   utl::info FLW 141 "round $round: early branches get delay buffers and nothing moves"
 }
@@ -397,56 +428,24 @@ set masters [instance_masters]
 set touched_nets {}
 set moved {}
 
-# Leaf buffers, clock gates and sinks whose branch leaves the window move
-# to a net that brings them inside it, the ones nearest the root first. A
-# branch that starts too early may also stay on its net behind delay
-# buffers. A sink moves on its own only where its leaf found no net.
-if {[dict size $eco_clock_skew]} {
-  dict for {port window} $windows {
-    if {![dict exists $eco_clock_skew $port]} continue
-    lassign $window window_early window_late
-    set candidates {}
-    dict for {name net} $nets {
-      if {[dict get $net port] ne $port} continue
-      foreach iterm [loads [$block findNet $name]] {
-        set inst [$iterm getInst]
-        if {![is_leaf $inst] && ![is_clock_gate $inst] && ![is_sink $inst]} continue
-        lassign [below $iterm] late early
-        if {$pad_only && [is_clock_gate $inst]} continue
-        if {$pad_only && $late > $window_late} {
-          lappend report [format "left     %s ends at %.3f ns in a pad-only round" [pin_name $iterm] $late]
-          continue
-        }
-        if {$late > $window_late || $early < $window_early} {
-          lappend candidates [list [dict get $pins [pin_name $iterm] depth] $late [$inst getName] [[$iterm getMTerm] getName]]
-        }
-      }
-    }
-    set candidates [lsort -integer -index 0 [lsort -real -decreasing -index 1 $candidates]]
-    set left {}
-    foreach candidate $candidates {
-      lassign $candidate depth late name pin
-      set iterm [[$block findInst $name] findITerm $pin]
-      if {[moved_above $iterm]} continue
-      set reason [expr {[lindex [below $iterm] 0] > $window_late ? "late" : "early"}]
-      if {![move_pin $iterm $window_early [expr {$window_late - 0.03}] $reason $pad_only]} {
-        lappend left [pin_name $iterm]
-      }
-    }
-    utl::info FLW 132 "$port: [llength $candidates] branches leave $window_early to $window_late ns"
-    foreach name $left {
-      lassign [split $name /] inst_name pin
-      if {[moved_above [[$block findInst $inst_name] findITerm $pin]]} continue
-      lappend report [format "left     %s spans %.3f to %.3f ns" $name [dict get $pins $name early] [dict get $pins $name late]]
-    }
-  }
-}
-
 # A clock pin over the slew limit moves to a nearer net that ends no later
-# and at most 0.15 ns earlier than its own. The pins of one net that find
-# none share a repeater halfway between the driver and them, where the
-# window has room for it. The repeater is taken to add one delay step and
-# to save half of the wire's delay.
+# and at most 0.15 ns earlier than its own, ahead of the window moves, so
+# that these count its new delay. The pins of one net that find none share
+# a repeater halfway between the driver and them, where the window has room
+# for it. Every estimate counts the delay that this round's
+# moves put above the pin. A repeater is taken to add one delay step and to
+# save nothing on the wire: in T23's first round 85 repeated sinks ended
+# 0.19 ns later on average, less the delay put on their clock gates, where
+# a saving of half the wire had given 0.17, and the sinks of gates delayed
+# in the same round ended up to 0.32 ns past their estimate.
+#
+# A clock gate's output takes its repeater beside the gate instead, and it
+# is taken to add nothing. The gate is the weakest driver of the tree, and
+# once it drives only the repeater's input its own delay falls by about as
+# much as the repeater adds: on T22's routed database, by placement
+# estimates, a buf_8 beside five result-store gates brought their subtree
+# roots 0.02 to 0.08 ns earlier and the roots' input slew from 0.19-0.25
+# to 0.05 ns. Such a repeater goes in wherever the window stands.
 if {[info exists eco_clock_slew] && $pad_only} {
   dict for {name pin} $pins {
     if {[dict get $pin slew] > $eco_clock_slew} {
@@ -507,30 +506,90 @@ if {[info exists eco_clock_slew] && $pad_only} {
     set sum_x 0.0
     set sum_y 0.0
     set late -1e9
-    set wire 0.0
     foreach iterm $iterms {
       lassign [location [$iterm getInst]] x y
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
       set late [expr {max($late, [lindex [below $iterm] 0])}]
-      set wire [expr {max($wire, [dict get $pins [pin_name $iterm] arrival] - [dict get $entry arrival])}]
     }
     set names [lmap iterm $iterms {pin_name $iterm}]
-    set new_late [expr {$late + $delay_step - $wire / 2.0}]
-    if {$new_late > $window_late} {
+    set gate_side [is_clock_gate [[$net getFirstOutput] getInst]]
+    set repeat_delay [expr {$gate_side ? 0.0 : $delay_step}]
+    set new_late [expr {$late + $repeat_delay}]
+    if {$repeat_delay > 0 && $new_late > $window_late - 0.03} {
       lappend report [format "slew     %s keep their slew: a repeater would end at %.3f ns" [join $names] $new_late]
       continue
     }
-    set x [expr {($dx + $sum_x / [llength $iterms]) / 2.0}]
-    set y [expr {($dy + $sum_y / [llength $iterms]) / 2.0}]
-    add_buffer $repeater_cell clock_eco_repeater $iterms $x $y
+    set x [expr {$gate_side ? $dx : ($dx + $sum_x / [llength $iterms]) / 2.0}]
+    set y [expr {$gate_side ? $dy : ($dy + $sum_y / [llength $iterms]) / 2.0}]
+    set repeater [add_buffer $repeater_cell clock_eco_repeater $iterms $x $y]
     lappend moved {*}[lmap iterm $iterms {[$iterm getInst] getName}]
+
+    # The window moves below see the repeated pins with the repeater's
+    # delay, and the repeater's input where the pins were.
+    set shift [net_shift $from]
+    set first [dict get $pins [lindex $names 0]]
+    dict set pins [$repeater getName]/A [dict create depth [dict get $first depth] \
+      arrival [expr {[tcl::mathfunc::min {*}[lmap name $names {dict get $pins $name arrival}]] + $shift}] \
+      early_arrival 0.0 slew 0.0]
+    foreach name $names {
+      dict set pins $name arrival [expr {[dict get $pins $name arrival] + $shift + $repeat_delay}]
+    }
     incr repeaters
     set line [format "repeater %s on %s at %.0f,%.0f: latest %.3f to %.3f ns" [join $names] $from $x $y $late $new_late]
     lappend report $line
     utl::info FLW 133 $line
   }
   utl::info FLW 134 "$repeaters clock repeaters"
+}
+
+# Leaf buffers, clock gates and sinks whose branch leaves the window, with
+# the repeaters above counted, move to a net that brings them inside it, the
+# ones nearest the root first. A branch that starts too early may also stay
+# on its net behind delay buffers. A sink moves on its own only where its
+# leaf found no net.
+if {[dict size $eco_clock_skew]} {
+  dict for {port window} $windows {
+    if {![dict exists $eco_clock_skew $port]} continue
+    lassign $window window_early window_late
+    set candidates {}
+    dict for {name net} $nets {
+      if {[dict get $net port] ne $port} continue
+      foreach iterm [loads [$block findNet $name]] {
+        set inst [$iterm getInst]
+        if {[$inst getName] in $moved} continue
+        if {![is_leaf $inst] && ![is_clock_gate $inst] && ![is_sink $inst]} continue
+        lassign [below $iterm] late early
+        if {$pad_only && [is_clock_gate $inst]} continue
+        if {$pad_only && $late > $window_late} {
+          lappend report [format "left     %s ends at %.3f ns in a pad-only round" [pin_name $iterm] $late]
+          continue
+        }
+        if {$late > $window_late || $early < $window_early} {
+          lappend candidates [list [dict get $pins [pin_name $iterm] depth] $late [$inst getName] [[$iterm getMTerm] getName]]
+        }
+      }
+    }
+    set candidates [lsort -integer -index 0 [lsort -real -decreasing -index 1 $candidates]]
+    set left {}
+    foreach candidate $candidates {
+      lassign $candidate depth late name pin
+      set iterm [[$block findInst $name] findITerm $pin]
+      if {[moved_above $iterm]} continue
+      set reason [expr {[lindex [below $iterm] 0] > $window_late ? "late" : "early"}]
+      if {![move_pin $iterm $window_early [expr {$window_late - 0.03}] $reason $pad_only]} {
+        lappend left [pin_name $iterm]
+      }
+    }
+    utl::info FLW 132 "$port: [llength $candidates] branches leave $window_early to $window_late ns"
+    foreach name $left {
+      lassign [split $name /] inst_name pin
+      set iterm [[$block findInst $inst_name] findITerm $pin]
+      if {[moved_above $iterm]} continue
+      lassign [below $iterm] late early
+      lappend report [format "left     %s spans %.3f to %.3f ns" $name $early $late]
+    }
+  }
 }
 
 # A buffer that lost every load goes, and so does the one before it if it
