@@ -240,6 +240,11 @@ set eco_clock_derate     {0.95 1.05}
 # more would let a single late outlier pad most of the tree.
 set eco_clock_raise      0.15
 
+# The pad-only round pads clk_core to a tighter target, because the final
+# routing took T27 from the round's 0.72 ns to 0.751 ns across the hierarchy
+# (a register 0.027 ns earlier than the round had timed it).
+set eco_clock_pad_skew   {clk_core 0.70}
+
 # Sign-off holds clock pins to 0.15 ns of slew at typical, which is 0.18 to
 # 0.20 ns at slow here. A branch moves only to a driver within reach (um).
 set eco_clock_slew       0.17

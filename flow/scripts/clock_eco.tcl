@@ -153,9 +153,13 @@ foreach inst [$block getInsts] {
     set added [expr {max($added, $number)}]
   }
 }
-proc add_buffer {master prefix iterms x y} {
+proc add_buffer {master prefix iterms x y {source ""}} {
   set block [ord::get_db_block]
   set net [[lindex $iterms 0] getNet]
+  if {$source ne ""} {
+    lappend ::touched_nets [$net getName]
+    set net $source
+  }
   set index [incr ::added]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$index]
   $inst setLocation [expr {round($x * $::units)}] [expr {round($y * $::units)}]
@@ -269,7 +273,8 @@ foreach port $clock_ports {
 # A pad-only round moves nothing, so no round follows whose moves could
 # overshoot. Its window ends at the later of the first round's end and the
 # latest sink that it finds, by at most eco_clock_raise, and the early
-# branches are padded up to the skew target below that end. Branches that
+# branches are padded up to the skew target below that end, which is
+# eco_clock_pad_skew where the level gives one. Branches that
 # earlier rounds took past the first round's end are then inside the
 # window: in T25 a result-store entry behind a repeater ended 0.09 ns past
 # the end, and no later round can move it back.
@@ -277,6 +282,9 @@ set round [expr {[info exists ::env(CLOCK_ROUND)] ? $::env(CLOCK_ROUND) : 1}]
 set pad_only [expr {[info exists eco_clock_pad_rounds] && $round in $eco_clock_pad_rounds}]
 if {![info exists eco_clock_raise]} {
   set eco_clock_raise 0.0
+}
+if {![info exists eco_clock_pad_skew]} {
+  set eco_clock_pad_skew {}
 }
 if {$source ne "6_3_route"} {
   set channel [open $report_dir/6_4_clock_window.txt]
@@ -286,6 +294,9 @@ if {$source ne "6_3_route"} {
   dict for {port window} $first {
     if {[dict exists $eco_clock_skew $port] && $pad_only} {
       lassign [dict get $scales $port] ratio skew
+      if {[dict exists $eco_clock_pad_skew $port]} {
+        set skew [dict get $eco_clock_pad_skew $port]
+      }
       set found [lindex [dict get $windows $port] 1]
       set end [expr {min(max([lindex $window 1], $found), [lindex $window 1] + $eco_clock_raise)}]
       set window [list [format %.3f [expr {($end - $skew) / $ratio}]] [format %.3f $end]]
@@ -313,7 +324,10 @@ close $channel
 # arrival wins, with 0.05 ns counted against each 100 um of distance. A pin
 # that must stay on its net can only take delay buffers, and since it adds
 # no load there, its net need not take new loads.
-proc move_pin {iterm lowest wanted reason {stay 0}} {
+proc move_pin {iterm lowest wanted reason {stay 0} {reach ""}} {
+  if {$reach eq ""} {
+    set reach $::eco_clock_reach
+  }
   set block [ord::get_db_block]
   set inst [$iterm getInst]
   set net [$iterm getNet]
@@ -337,7 +351,7 @@ proc move_pin {iterm lowest wanted reason {stay 0}} {
     if {!$current && [dict get $entry loads] >= $::fanout_limit} continue
     lassign [dict get $entry place] nx ny
     set distance [expr {$current ? 0.0 : abs($nx - $x) + abs($ny - $y)}]
-    if {$distance > $::eco_clock_reach} continue
+    if {$distance > $reach} continue
     set shift [expr {$current ? 0.0 : [dict get $entry arrival] - $arrival}]
     if {$late + $shift > $wanted} continue
     if {$late + $shift < $lowest || $early + $shift < $window_early} {
@@ -428,16 +442,19 @@ set masters [instance_masters]
 set touched_nets {}
 set moved {}
 
-# A clock pin over the slew limit moves to a nearer net that ends no later
-# and at most 0.15 ns earlier than its own, ahead of the window moves, so
-# that these count its new delay. The pins of one net that find none share
-# a repeater halfway between the driver and them, where the window has room
-# for it. Every estimate counts the delay that this round's
-# moves put above the pin. A repeater is taken to add one delay step and to
-# save nothing on the wire: in T23's first round 85 repeated sinks ended
-# 0.19 ns later on average, less the delay put on their clock gates, where
-# a saving of half the wire had given 0.17, and the sinks of gates delayed
-# in the same round ended up to 0.32 ns past their estimate.
+# A clock pin over the slew limit moves to a net whose driver is nearer
+# than its own and that ends inside the window, ahead of the window moves,
+# so that these count its new delay. In T27 the second round left two
+# result-store sinks at 0.200 ns of slew, 159 ps at typical, because every
+# nearer net of their group ended more than 0.15 ns earlier, the bound that
+# the move had then. The pins of one net that find none share a repeater
+# halfway between the driver and them, where the window has room for it.
+# Every estimate counts the delay that this round's moves put above the
+# pin. A repeater is taken to add one delay step and to save nothing on the
+# wire: in T23's first round 85 repeated sinks ended 0.19 ns later on
+# average, less the delay put on their clock gates, where a saving of half
+# the wire had given 0.17, and the sinks of gates delayed in the same round
+# ended up to 0.32 ns past their estimate.
 #
 # A clock gate's output takes its repeater beside the gate instead, and it
 # is taken to add nothing. The gate is the weakest driver of the tree, and
@@ -446,11 +463,41 @@ set moved {}
 # estimates, a buf_8 beside five result-store gates brought their subtree
 # roots 0.02 to 0.08 ns earlier and the roots' input slew from 0.19-0.25
 # to 0.05 ns. Such a repeater goes in wherever the window stands.
+#
+# Pins on a clock buffer's net whose input net has room, and is driven by
+# a clock buffer too, take a twin of that buffer halfway to them, on the
+# same input, which is also taken to add nothing. In T27 two result-store pairs lay 960 and 1,000 um from their
+# leaf buffer, where a repeater would have ended past the window; on T28's
+# first-round database, by placement estimates, a twin halfway brought
+# their slew from 0.30-0.35 to 0.10 ns and their arrival 0.027 ns later and
+# 0.010 ns earlier. A twin beside the leaf left the slew at 0.30 ns.
+#
+# A branch that drives only hardened blocks has no window of its own, and
+# keeps the old bound of 0.15 ns below its present arrival. In a pad-only
+# round only a register may move so, since its new arrival is its new
+# driver's with a short wire; other pins keep their slew.
+proc slew_move {iterm} {
+  set net [$iterm getNet]
+  set entry [dict get $::nets [$net getName]]
+  lassign [dict get $::windows [dict get $entry port]] window_early window_late
+  set late [lindex [below $iterm] 0]
+  set wanted [expr {min($late, $window_late - 0.03)}]
+  set lowest [expr {$late > -1e8 ? $window_early : $wanted - 0.15}]
+  lassign [location [$iterm getInst]] x y
+  lassign [dict get $entry place] dx dy
+  set reach [expr {min($::eco_clock_reach, abs($dx - $x) + abs($dy - $y) - 1.0)}]
+  return [move_pin $iterm $lowest $wanted slew 0 $reach]
+}
+
 if {[info exists eco_clock_slew] && $pad_only} {
   dict for {name pin} $pins {
-    if {[dict get $pin slew] > $eco_clock_slew} {
-      lappend report [format "slew     %s keeps %.3f ns in a pad-only round" $name [dict get $pin slew]]
-    }
+    if {[dict get $pin slew] <= $eco_clock_slew} continue
+    lassign [split $name /] inst_name pin_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set net_name [[$iterm getNet] getName]
+    if {[is_sink [$iterm getInst]] && [dict exists $nets $net_name] && ![dict get $nets $net_name rule]
+        && [slew_move $iterm]} continue
+    lappend report [format "slew     %s keeps %.3f ns in a pad-only round" $name [dict get $pin slew]]
   }
 } elseif {[info exists eco_clock_slew]} {
   set stranded [dict create]
@@ -465,10 +512,7 @@ if {[info exists eco_clock_slew] && $pad_only} {
       lappend report [format "slew     %s keeps %.3f ns on a trunk net" $name [dict get $pin slew]]
       continue
     }
-    set late [lindex [below $iterm] 0]
-    lassign [dict get $windows [dict get $net port]] window_early window_late
-    set wanted [expr {min($late, $window_late - 0.03)}]
-    if {[move_pin $iterm [expr {$wanted - 0.15}] $wanted slew]} continue
+    if {[slew_move $iterm]} continue
     dict lappend stranded [[$iterm getNet] getName] $iterm
   }
 
@@ -513,8 +557,20 @@ if {[info exists eco_clock_slew] && $pad_only} {
       set late [expr {max($late, [lindex [below $iterm] 0])}]
     }
     set names [lmap iterm $iterms {pin_name $iterm}]
-    set gate_side [is_clock_gate [[$net getFirstOutput] getInst]]
-    set repeat_delay [expr {$gate_side ? 0.0 : $delay_step}]
+    set driver [[$net getFirstOutput] getInst]
+    set gate_side [is_clock_gate $driver]
+    set source ""
+    if {!$gate_side && [is_clock_buffer $driver]} {
+      set input [[$driver findITerm A] getNet]
+      if {$input ne "NULL" && [dict exists $nets [$input getName]]
+          && [is_clock_buffer [[$input getFirstOutput] getInst]]} {
+        set parent [dict get $nets [$input getName]]
+        if {![dict get $parent rule] && [dict get $parent loads] < $fanout_limit} {
+          set source $input
+        }
+      }
+    }
+    set repeat_delay [expr {$gate_side || $source ne "" ? 0.0 : $delay_step}]
     set new_late [expr {$late + $repeat_delay}]
     if {$repeat_delay > 0 && $new_late > $window_late - 0.03} {
       lappend report [format "slew     %s keep their slew: a repeater would end at %.3f ns" [join $names] $new_late]
@@ -522,21 +578,31 @@ if {[info exists eco_clock_slew] && $pad_only} {
     }
     set x [expr {$gate_side ? $dx : ($dx + $sum_x / [llength $iterms]) / 2.0}]
     set y [expr {$gate_side ? $dy : ($dy + $sum_y / [llength $iterms]) / 2.0}]
-    set repeater [add_buffer $repeater_cell clock_eco_repeater $iterms $x $y]
+    if {$source ne ""} {
+      set kind twin
+      set repeater [add_buffer [[$driver getMaster] getName] clock_eco_twin $iterms $x $y $source]
+      dict set nets [$source getName] loads [expr {[dict get $nets [$source getName] loads] + 1}]
+      set input_pin [pin_name [$driver findITerm A]]
+    } else {
+      set kind repeater
+      set repeater [add_buffer $repeater_cell clock_eco_repeater $iterms $x $y]
+      set input_pin [lindex $names 0]
+    }
     lappend moved {*}[lmap iterm $iterms {[$iterm getInst] getName}]
 
     # The window moves below see the repeated pins with the repeater's
-    # delay, and the repeater's input where the pins were.
+    # delay, and the repeater's or twin's input where its net's pins are.
     set shift [net_shift $from]
-    set first [dict get $pins [lindex $names 0]]
+    set first [dict get $pins $input_pin]
+    set input_arrival [expr {$source ne "" ? [dict get $first arrival]
+                             : [tcl::mathfunc::min {*}[lmap name $names {dict get $pins $name arrival}]] + $shift}]
     dict set pins [$repeater getName]/A [dict create depth [dict get $first depth] \
-      arrival [expr {[tcl::mathfunc::min {*}[lmap name $names {dict get $pins $name arrival}]] + $shift}] \
-      early_arrival 0.0 slew 0.0]
+      arrival $input_arrival early_arrival 0.0 slew 0.0]
     foreach name $names {
       dict set pins $name arrival [expr {[dict get $pins $name arrival] + $shift + $repeat_delay}]
     }
     incr repeaters
-    set line [format "repeater %s on %s at %.0f,%.0f: latest %.3f to %.3f ns" [join $names] $from $x $y $late $new_late]
+    set line [format "%-8s %s on %s at %.0f,%.0f: latest %.3f to %.3f ns" $kind [join $names] $from $x $y $late $new_late]
     lappend report $line
     utl::info FLW 133 $line
   }
