@@ -432,41 +432,48 @@ The tree builder's one tree over the 3.67 mm strip leaves a few leaves up to
 own registers reached 3.161 ns at slow while the partitions' registers
 arrive from 2.22 to 2.87 ns, so the skew across the hierarchy was 0.937 ns.
 The top's ECO therefore starts with clock moves on the routed database,
-judged on its extracted wires:
+judged on its extracted wires, in three rounds.
 
-Each clock's window is derived from the routed tree in each round. It ends
+The first round derives each clock's window from the routed tree. It ends
 at the latest late arrival at slow of the clock's own sinks and of the
 partitions' registers, counted as a partition clock pin's arrival plus the
 clock tree path arcs of its slow view times the late derate of 1.05. It
 starts where the early arrival, which is the late one times the 0.95 to 1.05
 ratio of the derates, lies the skew target below that end. The target is
-0.72 ns for ``clk_core``, 0.03 ns inside the 0.75 ns that the design keeps
-against the specification's 0.8 ns, and 0.55 ns for ``clk_link``, about the
-span that its port registers were timed with. The moves are these:
+0.72 ns for both clocks, 0.03 ns inside the 0.75 ns that the design keeps
+against the specification's 0.8 ns. The second round keeps that window.
+Each round makes the edits below, in this order.
 
-- A leaf buffer, clock gate or register whose branch ends after the window
+- A clock pin over 0.17 ns of slew at slow, which is about the sign-off limit
+  of 0.15 ns at typical, moves to a net whose driver is nearer than its own
+  and that ends inside the window. Pins that find none are driven by a
+  repeater beside their clock gate, by a twin of their clock buffer halfway
+  to them on the same input, or else by a repeater halfway along the wire,
+  which is counted as one delay buffer and must end inside the window.
+- A leaf buffer, clock gate or register whose branch leaves the window
   moves to the net of another clock buffer of its own gated group within
   250 um, chosen to end as close below the window's end as the nets allow
   with none of its sinks before the window's start. Where the only nets in
-  reach are too early, a chain of delay buffers at the pin (0.15 ns each)
-  makes up the difference.
-- A clock pin over 0.17 ns of slew at slow, which is about the sign-off limit
-  of 0.15 ns at typical, moves the same way to a nearer net, or the pins of
-  one net share a repeater halfway along its wire.
+  reach are too early, a chain of delay buffers at the pin makes up the
+  difference. Every estimate counts the delay that the round's earlier
+  edits put above the pin.
 - A clock buffer over the fanout limit of 8 gets a twin on its input, which
   takes the far half of its loads.
 - A partition whose registers start before the window gets delay buffers in
   front of its clock pin, on the trunk rule, to half a buffer inside the
   window, as long as its latest register stays inside too.
 
-A window of fixed times (2.35 to 2.92 ns) held the skew at 0.725 ns in run
-T13, but gave 0.790 ns in run T15 once the tree had moved. ``clk_link`` is
-the top's alone and reaches both ends of the strip, the inbound FIFO in the
-west and the event FIFO's read side in the east. The top runs two rounds of
-clock moves and repair, the second on the first one's extracted wires,
-because a moved leaf that had hung on a long wire lands up to 0.3 ns
-earlier than the first round's estimate.
-
+The third round moves no branch. Its window ends at the latest sink that it
+finds, at least the first round's end and at most 0.15 ns past it, and
+starts 0.70 ns (``clk_core``) below that end. Leaves and registers that start
+before it get delay buffers, whose delay is known, and only a register over
+the slew limit may still move. A window of fixed times (2.35 to 2.92 ns)
+held the skew at 0.725 ns in run T13, but gave 0.790 ns in run T15 once the
+tree had moved. ``clk_link`` is the top's alone and reaches both ends of the
+strip, the inbound FIFO in the west and the event FIFO's read side in the
+east. The result store's 96 gated groups spread their flops over up to
+1 mm, and their repeaters' estimates decided release 1.2's skew (run record
+"Clock ECO for the result store").
 
 10. Test
 ========

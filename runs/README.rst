@@ -55,6 +55,15 @@ T20    e225712     cunene_pca   ECO        +0.251    0.000      +0.080    0     
 T21    50ea3e7     cunene_pca   ECO        +0.153    0.000      +0.080    0         0      3,670.08 x 1,795.50     merge_area
 T22    6ff0fcc     cunene_pca   ECO        +0.745    0.000      +0.023    0         0      3,670.08 x 1,799.28     merge_area
 T23    dad766f     cunene_pca   ECO        +0.713    0.000      +0.080    0         n/r    3,670.08 x 1,799.28     merge_area
+T24    450aa21     cunene_pca   ECO        n/r       n/r        n/r       0         n/r    3,670.08 x 1,799.28     result_store_clock
+T25    450aa21     cunene_pca   ECO        n/r       n/r        n/r       0         n/r    3,670.08 x 1,799.28     result_store_clock
+T26    450aa21     cunene_pca   ECO        n/r       n/r        n/r       0         n/r    3,670.08 x 1,799.28     result_store_clock
+T27    450aa21     cunene_pca   ECO        +0.670    0.000      +0.080    0         n/r    3,670.08 x 1,799.28     result_store_clock
+T28    0885b13     cunene_pca   ECO        +0.670    0.000      +0.080    0         n/r    3,670.08 x 1,799.28     result_store_clock
+T29    0885b13     cunene_pca   ECO        n/r       n/r        n/r       0         n/r    3,670.08 x 1,799.28     result_store_clock
+T30    0885b13     cunene_pca   ECO        +0.601    0.000      +0.080    0         n/r    3,670.08 x 1,799.28     result_store_clock
+P21    0885b13     pca_channel  ECO        +0.134    0.000      +0.024    0         0      880.32 x 1,205.82       result_store_clock
+T31    0885b13     cunene_pca   ECO        +0.662    0.000      +0.056    0         0      3,670.08 x 1,799.28     result_store_clock
 =====  ==========  ===========  =========  ========  =========  ========  ========  =====  ======================  ========================
 
 T1 ran on an earlier partition abstract of 790.08 x 1,213.38 um and T2 on the
@@ -145,6 +154,18 @@ count is not reached. None of them is a clean-clone build. The test command
 passed from clean clones of commits 191975f (13 min 19 s) and 35d1083
 (7 min 22 s); a clean clone of 6ff0fcc failed it in the four-state run,
 on an assertion that Icarus evaluated wrongly (fixed in 191975f).
+
+T24 to T30 are trials of the clock ECO for the result store on T22's routed
+database, each in a working tree with P20's partition and the ECO script of
+the trial applied to the commit named (run record "Clock ECO for the result
+store"). T24, T25, T26 and T29 were stopped in their first or second round,
+so they reach no figure. T27's and T28's figures are their final
+database's flow report and the sign-off command's clock and slack checks
+(T27's clock check failed on clock-pin slew), T30's the same checks, which
+passed. P21 and T31 come from ``make signoff`` of commit 0885b13 in a clean
+clone with an empty build folder; their figures are that run's sign-off
+command, SIGNOFF PASS at both levels, and P21 is P20's database byte for
+byte.
 
 The RTL is frozen at commit 9b15f62, after the result-queue fix and the
 thirteen top core chains; every run from P11 and T6 to T20 is built on it. The bench runs are recorded in ``bench_first_pass`` and ``bench_mutants``.
