@@ -242,6 +242,7 @@ set worst    [dict create]
 set segments [dict create]
 set unmatched [dict create]
 set pad_segments [dict create]
+set pin_segments [dict create]
 set near_vias [dict create]
 
 proc judge_use {layer use density net place} {
@@ -284,10 +285,32 @@ foreach net $supply_nets {
       }
     }
   }
+
+  # The analysis puts a standard cell's whole current on one node in one of
+  # its pin's fingers, while the cell's own layout spreads it over every
+  # finger that reaches the rail (twelve on a buf_16). A finger box therefore
+  # carries the summed width of its pin's fingers on that layer, and a
+  # segment along it is judged at that width. Macro pins keep their own.
   foreach iterm [$net getITerms] {
+    set fingers [dict create]
+    set core [[[$iterm getMTerm] getMaster] isCore]
     foreach geometry [$iterm getGeometries] {
       lassign $geometry layer rect
-      file_box wires [$layer getName] [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      set box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      if {$core && [$rect dy] > [$rect dx]} {
+        dict lappend fingers [$layer getName] $box
+      } else {
+        file_box wires [$layer getName] $box
+      }
+    }
+    dict for {layer boxes} $fingers {
+      set total 0
+      foreach box $boxes {
+        incr total [expr {[lindex $box 2] - [lindex $box 0]}]
+      }
+      foreach box $boxes {
+        file_box wires $layer [concat $box $total]
+      }
     }
   }
 
@@ -355,22 +378,34 @@ foreach net $supply_nets {
       set horizontal [expr {abs($x1 - $x0) >= abs($y1 - $y0)}]
       set width {}
       set part_width {}
+      set width_pin 0
+      set part_pin 0
       foreach box [concat [candidates $wires $layer0 $x0 $y0] [candidates $wires $layer0 $x1 $y1]] {
         set first  [inside $box $x0 $y0]
         set second [inside $box $x1 $y1]
         if {!$first && !$second} continue
-        lassign $box bx0 by0 bx1 by1
+        lassign $box bx0 by0 bx1 by1 pin_width
         set across [expr {$horizontal ? $by1 - $by0 : $bx1 - $bx0}]
+        if {$pin_width ne {} && !$horizontal} {
+          set across $pin_width
+        }
+        set in_pin [expr {$pin_width ne {} && !$horizontal}]
         if {$first && $second} {
           if {$width eq {} || $across < $width} {
             set width $across
+            set width_pin $in_pin
           }
         } elseif {$part_width eq {} || $across < $part_width} {
           set part_width $across
+          set part_pin $in_pin
         }
       }
       if {$width eq {}} {
         set width $part_width
+        set width_pin $part_pin
+      }
+      if {$width ne {} && $width_pin} {
+        dict incr pin_segments $layer0
       }
 
       # In a via stack the analysis runs the current through the landing
@@ -543,6 +578,9 @@ foreach layer $layers {
   }
   if {[dict exists $pad_segments $base] && [llength $layer] == 1} {
     append count ", [dict get $pad_segments $base] of them on via landings"
+  }
+  if {[dict exists $pin_segments $base] && [llength $layer] == 1} {
+    append count ", [dict get $pin_segments $base] of them in cell pin fingers"
   }
   set text [format "%.3f %s of %.3f (%.0f%%), %s at %s; %s" \
     $density $unit [bar $base] [expr {100.0 * $use}] $net $place $count]

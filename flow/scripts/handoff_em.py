@@ -94,7 +94,8 @@ lines = [
 text = ("Every supply wire and via of the level is held to %.0f%% of the DC limit (DCCURRENTDENSITY AVERAGE) of the "
         "technology LEF, in mA/um of width for a wire and in mA a cut for a via. The currents come from the sign-off "
         "run %s on the database %s (sha256 %s), scaled to %s times the peak workload power of %s mW. The supplies "
-        "are fed %s."
+        "are fed %s. The analysis puts each cell's current on one node of one finger of its supply pin, so a "
+        "segment along a finger is judged at the summed width of that pin's fingers."
         % (100 * derating, header[2], database, database_sum[:12], scales[0][1], scales[0][2],
            "; ".join(feeds) or "as the run fed them"))
 lines += textwrap.wrap(text, 78) + [""]
