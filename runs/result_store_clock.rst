@@ -147,13 +147,7 @@ The same ``make signoff`` failed the top's electromigration check::
 
     FAIL  Metal1     0.650 mA/um of 0.600 (108%), VSS at (1835.30, 1784.16) to (1835.41, 1784.65), 0.26 um wide; 606736 segments
 
-The segment is the top row's VSS rail where it meets the via stack of the
-TopMetal1 strap at x = 1,836.5 um, next to the north VSS tap at W/2. T31's
-placement has four buf_16 clock buffers within 25 um of it
-(``clock_trunk_root``, ``clkbuf_leaf_27_clock_band_0_net_regs``,
-``clkbuf_5_14_0_clk_link_regs`` and ``clkbuf_5_15_0_clk_link_regs``), where
-T22's had only the first and its top Metal1 peak was 0.489 mA/um. The
-top's synthesis differs by 8 cells between the two builds, which is
-enough to move the placement near the pin field. The margin on that rail
-follows the placement, so the fix belongs in the grid or in the
-placement near the north taps, and it is open in ``signoff/pending``.
+The segment is one of the twelve VSS fingers of ``clock_trunk_root``, on
+which the IR analysis puts that cell's whole current, and not the rail.
+Run record "Electromigration at a cell's supply pin" gives the cause and
+the correction of the check.
