@@ -53,14 +53,14 @@ capture     +10.187 / +0.112               +13.563 / +0.024
 
 The reset figures are listed below.
 
-=================================  ==============  ==============
-Figure (ns)                        slow            fast
-=================================  ==============  ==============
-func recovery / removal            1.751 / 0.903   5.203 / 0.333
-capture recovery / removal         10.187 / 20.001 13.563 / 19.949
-capture, budget from the rising    30.116 / 0.082  33.553 / -0.013
+=================================  ================  ================
+Figure (ns)                        slow              fast
+=================================  ================  ================
+func recovery / removal            1.751 / 0.903     5.203 / 0.333
+capture recovery / removal         10.187 / 20.001   13.563 / 19.949
+capture, budget from the rising    30.116 / 0.082    33.553 / -0.013
 edge (first session)
-=================================  ==============  ==============
+=================================  ================  ================
 
 ``make check-flat-timing-faults`` now runs three capture cases at slow as
 well, each caught for its reason::

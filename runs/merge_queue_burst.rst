@@ -39,7 +39,7 @@ Check                              before (f1ecbdd~2)   after (ab58d3e)
 top bench (16 items)               15 pass, ``gains``   16 pass
 partition whole run                bench, gate          28 pass, record
                                    simulation, cover-   only (pending row)
-                                   age and mutants fail
+                                   age, mutants fail
 =================================  ===================  ===================
 
 The partition's mutant check still reports three survivors: 26 and 109 in

@@ -75,7 +75,7 @@ Run    Change                                           Outcome
 =====  ===============================================  ==============================================
 T24    estimates count the round's padding; repeaters   first round left 50 groups at 0.19 to 0.37 ns
        0.03 ns inside the window                        of slew; stopped in round 2
-T25    T24, slew pass ahead of the window moves          11 gate outputs kept their slew; sinks behind
+T25    T24, slew pass ahead of the window moves         11 gate outputs kept their slew; sinks behind
                                                         repeaters ended up to 2.961 ns (estimate
                                                         2.777 ns); stopped in round 2
 T26    T25, gate-side repeaters                         stopped in round 1: the script was edited
@@ -133,7 +133,8 @@ clk_link skew, slow                    0.350 ns      0.363 ns      0.375 ns     
 sign-off clock check                   pass          fail, slew    pass          pass
 setup / hold (sign-off)                +0.713 /      +0.670 /      +0.601 /      +0.662 /
                                        +0.080 ns     +0.080 ns     +0.080 ns     +0.056 ns
-ECO delay buffers / repeaters / twins  148 / 90 / 2  551 / 100 / 2 221 / 45 / 80 550 / 139 / 0
+ECO delay buffers / repeaters /        148 / 90 /    551 / 100 /   221 / 45 /    550 / 139 /
+twins                                  2             2             80            2
 =====================================  ============  ============  ============  ============
 
 T31 meets the 0.75 ns goal by 7 ps, and T30 by 45 ps on another routed
