@@ -10,9 +10,9 @@ The count streams enter on the south edge. The radius word, both links,
 clocks, resets and test controls use the north edge, and the supplies enter
 through twelve TopMetal2 taps on the north and south edges.
 
-The figures in this document are those of release 1.1: run T20 of the top,
-built on run P20 of the partition by ``make signoff`` in a clean clone of
-commit e225712 (run record "Release 1.1"). A figure from another run names
+The figures in this document are those of release 1.2: run T32 of the top,
+built on run P22 of the partition by ``make signoff`` in a clean clone of
+commit 00d71ec (run record "Release 1.2"). A figure from another run names
 it. Figures of power, supply current, IR drop and electromigration rest on
 the typical corner alone and on the kit's SRAM models, and are estimates.
 
@@ -40,31 +40,31 @@ sites and rows. No cell and no wire below TopMetal2 lies inside it, and
 rows stop one row short of it on every side, so that no rail or rail via
 touches it.
 
-The square of run T20 is given below.
+The square of run T32 is given below.
 
 =================  ==========================  =========================
 Quantity           x (um)                      y (um)
 =================  ==========================  =========================
-extent             1,148.16 to 1,298.40        1,477.98 to 1,632.96
+extent             1,148.16 to 1,298.40        1,425.06 to 1,580.04
 size               150.24                      154.98
-centre             1,223.28                    1,555.47
+centre             1,223.28                    1,502.55
 =================  ==========================  =========================
 
 The block's use of each layer inside the square is listed below, as found
-in the final database of run T20.
+in the final database of run T32.
 
 ==================  ============================================================
 Layer               Inside the keep-out
 ==================  ============================================================
 Metal1 to Metal5    free, blocked for the block's placer and router
 TopMetal1           free, the top's straps are cut round it
-TopMetal2           seven grid straps, 10 um wide, crossing from west to east,
-                    VDD centred at y = 1,474.08, 1,524.94, 1,575.80 and
-                    1,626.66 um and VSS at 1,499.08, 1,549.94 and 1,600.80 um
+TopMetal2           six grid straps, 10 um wide, crossing from west to east,
+                    VDD centred at y = 1,470.44, 1,521.17 and 1,571.90 um
+                    and VSS at 1,444.71, 1,495.44 and 1,546.17 um
 ==================  ============================================================
 
-The first strap covers only part of the square. Between straps TopMetal2
-leaves gaps of 15.00 to 15.86 um. The monitor can take VDD and
+Between straps TopMetal2 leaves gaps of 15.00 to 15.73 um, and 14.65 um
+and 3.14 um at the south and north sides of the square. The monitor can take VDD and
 VSS from the straps through TopVia2 onto its own TopMetal1. The block
 provides no route out of the square for the monitor's signals, and none was
 planned or checked.
@@ -90,7 +90,7 @@ SRAMs (kit)      Metal1 to Metal4                 supply pins on Metal4
 The chip can route nothing over the block. TopMetal2 is the kit's top
 routing layer and carries the block's grid across the whole outline, and
 the abstract obstructs every layer from Metal1 to TopMetal2 over the
-outline. Sign-off of T20 counts no signal wire on TopMetal1 or TopMetal2.
+outline. Sign-off of T32 counts no signal wire on TopMetal1 or TopMetal2.
 The chip connects only to the Metal4 pins from outside the outline and to
 the TopMetal2 taps.
 
@@ -103,8 +103,8 @@ The top's grid carries vertical current on TopMetal1 pairs (10 um straps
 bands, in the channels and in the strip. Every band and channel holds a
 strap of each net over the partitions' full height. Horizontal TopMetal2
 pairs (10 um straps 15 um apart) cross the whole die and join the
-partitions' TopMetal1 supply pins through TopVia2. In T20 they stand at a
-pitch of 50.86 um in 36 pairs, stretched to fill the die between the band
+partitions' TopMetal1 supply pins through TopVia2. In T32 they stand at a
+pitch of 50.73 um in 34 pairs, stretched to fill the die between the band
 pairs. The south and north bands each hold a TopMetal2 pair of 10 um
 straps 5 um apart, 5 um from the die edge, with VDD outermost in the south
 and VSS outermost in the north.
@@ -120,25 +120,25 @@ the edge band.
    :start-after: .. supply-taps
 
 The current of each tap at 1.25 times peak power is given below
-(estimate). It was summed from the top's sign-off IR solution of T20, at
+(estimate). It was summed from the top's sign-off IR solution of T32, at
 the typical corner and 1.20 V, as the current that leaves each tap's
-16 x 16 um source area at the die edge, and scaled by 1.2498 from the run's
-153.3 mA a rail to 1.25 times the peak workload's 183.97 mW. Each net's
-taps add up to 191.6 mA.
+source area at the die edge, and scaled by 1.2485 from the run's
+152.5 mA a rail to 1.25 times the peak workload's 182.78 mW. Each net's
+taps add up to 190.2 mA.
 
 ==========  =====  ============  ============
 Site        Edge   VDD (mA)      VSS (mA)
 ==========  =====  ============  ============
-W/6         south  39.85         46.25
-W/2         south  51.87         54.63
-5W/6        south  45.83         42.68
-W/6         north  16.62         16.47
-W/2         north  17.90         17.61
-5W/6        north  19.52         13.96
+W/6         south  39.09         42.31
+W/2         south  50.98         49.59
+5W/6        south  45.00         38.84
+W/6         north  15.56         18.83
+W/2         north  19.73         23.58
+5W/6        north  19.83         17.01
 ==========  =====  ============  ============
 
 The south taps carry about three quarters of the current, because the
-partitions stand along the south edge. The heaviest tap carries 54.6 mA,
+partitions stand along the south edge. The heaviest tap carries 51.0 mA,
 against 153.6 mA for 60% of the TopMetal2 DC limit over 16 um (Cunene-PCA
 implementation plan, section 8).
 
@@ -149,21 +149,21 @@ counted from the taps. The plan shares it as 0.6% inside a partition and
 ==============================  ==============  =====================  =========
 Drop                            Limit           Measured               Run
 ==============================  ==============  =====================  =========
-partition, its own share        0.6%            0.039%                 P20
-top, its own share              1.0%            0.43% (5.19 mV VDD,    T20
-                                                4.79 mV VSS)
-flat die, 1.25 x peak power     24 mV           20.64 mV VDD,          T20, P20
-                                                20.11 mV VSS
+partition, its own share        0.6%            0.039%                 P22
+top, its own share              1.0%            0.43% (5.11 mV VDD,    T32
+                                                4.35 mV VSS)
+flat die, 1.25 x peak power     24 mV           20.20 mV VDD,          T32, P22
+                                                17.80 mV VSS
 ==============================  ==============  =====================  =========
 
 The flat run gives each cell 1.25 times its power in its level's sign-off
 run and solves the assembled die from its twelve taps, with ideal sources
-of 1 um at the die edge. Its worst drops lie in the partitions, 200 to
-260 um below their north edge, and exceed the sum of the two levels' own
+of 1 um at the die edge. Its worst drops lie in the partitions, 210 to
+300 um below their north edge, and exceed the sum of the two levels' own
 figures, because neither level's run sees the other's grid (run record
-"Flat IR at the sign-off power"). The block therefore takes 20.64 mV
-(1.72%) of the 24 mV budget. If the chip holds the same 2% from its own
-supply to every cell, its grid may drop at most 3.3 mV up to the taps at
+"Flat IR at the sign-off power"). The block therefore takes 20.20 mV
+(1.68%) of the 24 mV budget. If the chip holds the same 2% from its own
+supply to every cell, its grid may drop at most 3.8 mV up to the taps at
 that power. The drop map of the hand-off set is shown below.
 
 .. image:: images/cunene_pca_ir_drop.png
@@ -183,7 +183,7 @@ must treat them as asynchronous.
 
 The insertion delays below run from the clock pin to the register and SRAM
 clock pins of the whole block, partitions included, in the flat sessions of
-T20 in ``func``. The mean is the sign-off figure over the top's own
+T32 in ``func``. The mean is the sign-off figure over the top's own
 registers, taken midway between early and late arrival, and it is the
 reference of the port budgets in section 6. The typical corner was not
 timed across the hierarchy.
@@ -191,17 +191,17 @@ timed across the hierarchy.
 ==============  ==================  ==============  ============  ==========  ============
 Clock           Corner              Earliest (ns)   Latest (ns)   Skew (ns)   Mean (ns)
 ==============  ==================  ==============  ============  ==========  ============
-``clk_core``    slow_1p08V_125C     2.256           2.982         0.726       2.550
-``clk_core``    typ_1p20V_25C       not timed       not timed     not timed   1.630
-``clk_core``    fast_1p32V_m40C     0.978           1.317         0.339       1.113
-``clk_link``    slow_1p08V_125C     1.572           2.213         0.641       1.801
-``clk_link``    typ_1p20V_25C       not timed       not timed     not timed   1.142
-``clk_link``    fast_1p32V_m40C     0.652           0.947         0.295       0.773
+``clk_core``    slow_1p08V_125C     2.211           2.925         0.715       2.475
+``clk_core``    typ_1p20V_25C       not timed       not timed     not timed   1.580
+``clk_core``    fast_1p32V_m40C     0.934           1.297         0.362       1.080
+``clk_link``    slow_1p08V_125C     0.923           1.236         0.313       1.093
+``clk_link``    typ_1p20V_25C       not timed       not timed     not timed   0.696
+``clk_link``    fast_1p32V_m40C     0.390           0.536         0.146       0.465
 ==============  ==================  ==============  ============  ==========  ============
 
 The chip balances its own registers against the mean. The port registers
-lie within 0.226 ns (``clk_core``) and 0.282 ns (``clk_link``) of it at
-slow, and within 0.089 and 0.123 ns at fast.
+lie within 0.286 ns (``clk_core``) and 0.116 ns (``clk_link``) of it at
+slow, and within 0.134 and 0.038 ns at fast.
 
 
 6. Port budgets
@@ -270,19 +270,19 @@ the first after the core reset's synchronizer releases.
 Every flop is a scan flop, and every chain stays within one clock domain
 and one partition. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and
 no chain inverts its data. The chains are listed below, with lengths from
-the chain description of T20.
+the chain description of T32.
 
 ============  ===================================  ==========  ================  ======
 Chains        Owner                                Clock       Length            Pins
 ============  ===================================  ==========  ================  ======
 0 to 15       partition k / 4, its chain k mod 4   clk_core    675, and 673      south
                                                                for k mod 4 = 3
-16 to 28      top                                  clk_core    783, and 782      north
+16 to 28      top                                  clk_core    690, and 685      north
                                                                for chain 28
 29 and 30     top                                  clk_link    424               north
 ============  ===================================  ==========  ================  ======
 
-The chains hold 21,818 flops. A load takes 783 shift cycles, 31.3 us at
+The chains hold 20,605 flops. A load takes 690 shift cycles, 27.6 us at
 25 MHz.
 
 The control values in each mode are listed below.
@@ -301,7 +301,7 @@ Clock gates take their test enable from ``scan_en``, so every gated branch
 clocks while the chains shift. The SRAMs are not in the chains, and their
 BIST inputs are tied inactive. Shift is timed at 40 ns (25 MHz) on both
 clocks at slow and fast, and a shift through all 31 chains of the routed
-T20 netlist passed in simulation on the kit's cell models. Capture is timed
+T32 netlist passed in simulation on the kit's cell models. Capture is timed
 at 40 ns in the flat timing of the die (``cunene_pca_capture.sdc``), with
 one clock pulsed a pattern. Both resets reach every flop straight from
 their pins in capture, are held at 1 through a normal capture, and may move
@@ -330,8 +330,9 @@ netlist             ``cunene_pca.v``                        gate level, four ``p
 parasitics          ``cunene_pca_slow.spef``,               one corner each, as the timing model
                     ``cunene_pca_typ.spef``,
                     ``cunene_pca_fast.spef``
-constraints         ``cunene_pca_func.sdc``,                one mode each, ``func`` and ``shift``
-                    ``cunene_pca_shift.sdc``
+constraints         ``cunene_pca_func.sdc``,                one mode each, ``func``, ``shift`` and ``capture``
+                    ``cunene_pca_shift.sdc``,
+                    ``cunene_pca_capture.sdc``
 scan description    ``cunene_pca_scan.txt``,                chains with their ports, clock, edge and length, the
                     ``cunene_pca.chains``                   control values and shift rate; order of every chain
 IR drop report      ``cunene_pca_ir.txt``,                  drop of the die at 1.25 times peak power, each level's
@@ -345,8 +346,8 @@ manifest            ``manifest.txt``                        every file with its 
 ``make handoff-all`` writes both levels' sets and ``build/handoff/manifest.txt``,
 which also names the commit, the final databases and the sign-off, flat IR
 and electromigration runs that the reports rest on. The release's set was
-written in the ``make signoff`` of e225712 from the final databases of T20
-and P20, with no stage rebuilt, and each level's set check
+written in the ``make signoff`` of 00d71ec from the final databases of T32
+and P22, with no stage rebuilt, and each level's set check
 (``handoff_check.txt``) passed.
 
 The figures that rest on a typical-only or abstract model are listed below.
@@ -361,12 +362,15 @@ slow and fast parasitics             the kit's extraction rules are nominal only
 timing at the fast corner            the kit's SRAM fast view is fast_1p32V_m55C, against the cells'
                                      fast_1p32V_m40C
 top-level LVS                        partitions and SRAMs as black boxes. The partition passed its
-                                     own LVS in P20, and the kit's SRAMs were not checked inside
+                                     own LVS in P22, and the kit's SRAMs were not checked inside
 top-level sign-off timing            partitions as their Liberty views. The flat sessions read the
                                      partitions' netlist and SPEF, at slow and fast only
 block timing model                   written from the routed database, with minimum and maximum
-                                     clock tree arcs on both clock pins (``clk_core`` 2.166 to
-                                     2.806 ns in the slow view)
+                                     clock tree arcs on both clock pins. In the slow view
+                                     ``clk_core`` gives 0.967 ns (rise) and 2.138 ns (fall) to
+                                     2.742 ns, although the flat sessions' earliest register or
+                                     SRAM clock pin is at 2.211 ns. The sink of the early rising
+                                     arc was not traced
 ===================================  ================================================================
 
 
@@ -374,21 +378,20 @@ block timing model                   written from the routed database, with mini
 ==============================
 
 The open items below are the known limitations of Cunene-PCA, section 1
-(Release 1.1), and those found for integration.
+(Release 1.2), and those found for integration.
 
-- The flat IR drop of the die takes 1.72% of the 2% budget, so the chip's
-  grid may drop at most 3.3 mV up to the taps at 1.25 times peak power.
+- The flat IR drop of the die takes 1.68% of the 2% budget, so the chip's
+  grid may drop at most 3.8 mV up to the taps at 1.25 times peak power.
   The drop rests on the typical corner's power and on ideal sources at the
   taps.
-- One gate stands at a strict antenna ratio of 205.0 against 200, the
-  threshold SRAM's ``A_ADDR[6]``, with its reason in run record "Release
-  1.0". The kit's own deck passes it.
-- The top holds 29,510 cells of its own, 2.5 times the first estimate,
-  because the merge keeps its line buffers and result queues in flops. The
-  locked limits give the 29,500 cells measured at RTL freeze as the
-  corrected plan.
+- The strict antenna deck's worst gate stands at a ratio of 199.3 against
+  200. The kit's own deck passes every gate.
+- The top holds 20,046 cells of its own, 1.7 times the first estimate of
+  12,000, because the merge keeps its result store of three line buffers
+  in scan flops.
 - Mutants that no test at the ports reaches are listed with their reasons
-  in run record "Bench and mutants, a32d043".
+  in the run records "Bench and mutants, a32d043" and "Merge area and the
+  result store".
 - The abstract obstructs every layer over the whole outline, keep-out
   included. A chip flow that places the monitor from the abstract must cut
   that obstruction over the square first.
@@ -396,5 +399,6 @@ The open items below are the known limitations of Cunene-PCA, section 1
   (``/opt/signoff/sdc.tcl``) for the mean clock arrival. A chip timing
   session without it cannot read them and must give each budget's clock
   reference in its own terms.
-- Capture with ``test_mode`` at 1 is neither timed nor simulated, and the
-  typical corner has no insertion figures across the hierarchy.
+- The typical corner has no insertion figures across the hierarchy.
+- The interface specification's section 6.1 still describes release 1.1's
+  merge storage. The ports behave as it specifies.

@@ -64,6 +64,8 @@ T29    0885b13     cunene_pca   ECO        n/r       n/r        n/r       0     
 T30    0885b13     cunene_pca   ECO        +0.601    0.000      +0.080    0         n/r    3,670.08 x 1,799.28     result_store_clock
 P21    0885b13     pca_channel  ECO        +0.134    0.000      +0.024    0         0      880.32 x 1,205.82       result_store_clock
 T31    0885b13     cunene_pca   ECO        +0.662    0.000      +0.056    0         0      3,670.08 x 1,799.28     result_store_clock
+P22    00d71ec     pca_channel  ECO        +0.134    0.000      +0.024    0         0      880.32 x 1,205.82       release_1_2
+T32    00d71ec     cunene_pca   ECO        +0.571    0.000      +0.079    0         0      3,670.08 x 1,799.28     release_1_2
 =====  ==========  ===========  =========  ========  =========  ========  ========  =====  ======================  ========================
 
 T1 ran on an earlier partition abstract of 790.08 x 1,213.38 um and T2 on the
@@ -165,10 +167,15 @@ database's flow report and the sign-off command's clock and slack checks
 passed. P21 and T31 come from ``make signoff`` of commit 0885b13 in a clean
 clone with an empty build folder; their figures are that run's sign-off
 command, SIGNOFF PASS at both levels, and P21 is P20's database byte for
-byte.
+byte. P22 and T32 come from ``make signoff`` of commit 00d71ec in a clean
+clone with an empty build folder, which passed every step, 22 of 22 (run
+record "Release 1.2"). P22 is P21 byte for byte, and T32 is T31 up to its
+routed database.
 
-The RTL is frozen at commit 9b15f62, after the result-queue fix and the
-thirteen top core chains; every run from P11 and T6 to T20 is built on it. The bench runs are recorded in ``bench_first_pass`` and ``bench_mutants``.
+The RTL of release 1.1 is frozen at commit 9b15f62, after the result-queue
+fix and the thirteen top core chains; every run from P11 and T6 to T20 is
+built on it. The RTL of release 1.2 is frozen at commit 191975f, and T31
+and T32 are built on it. The bench runs are recorded in ``bench_first_pass`` and ``bench_mutants``.
 
 The test command was run from a clean clone of commit a32d043 with an empty
 environment (``env -i`` with only ``PATH``): ``.ci/run`` passed in 6 min 42 s

@@ -1,19 +1,19 @@
 name,figure,value
 cunene_pca,bench_sample_cycles,256
-cunene_pca,cell_area_um2,1.02001e+06
+cunene_pca,cell_area_um2,1.02908e+06
 cunene_pca,core_area_um2,6.6035e+06
 cunene_pca,die_area_um2,6.6035e+06
 cunene_pca,excepted_endpoints,288
 cunene_pca,exceptions,15
-cunene_pca,hold_slack_ns,0.05611
+cunene_pca,hold_slack_ns,0.078719
 cunene_pca,ksamples_per_s,519.586
 cunene_pca,max_delays_ns,30.518
 cunene_pca,period_ns,7.518
-cunene_pca,power_mw,182.571
-cunene_pca,setup_slack_ns,0.661609
+cunene_pca,power_mw,182.779
+cunene_pca,setup_slack_ns,0.571205
 cunene_pca,synth_cells,20046
 cunene_pca,timed_endpoints,41405
-cunene_pca,wire_length_um,3.46884e+06
+cunene_pca,wire_length_um,3.4676e+06
 pca_channel,bench_sample_cycles,256
 pca_channel,cell_area_um2,345230
 pca_channel,core_area_um2,1.05255e+06
