@@ -3,9 +3,10 @@
 kind = "block"
 kit  = "ihp-sg13g2"
 
-# planned 12,000 cells of the top's own, 29,500 at RTL freeze; sign-off
-# bars synthesized cells at 1.5 times this setting, 36,000
-cells = 24000
+# planned 12,000 cells of the top's own (20,046 synthesized in release
+# 1.2); sign-off bars synthesized cells at 1.5 times this setting, so
+# 16,000 puts the ceiling at 24,000, twice the plan
+cells = 16000
 
 # 2% per rail at 1.25 times peak power is 1.6% at peak power,
 # shared as 1.0% in the top and 0.6% inside each partition
@@ -96,10 +97,10 @@ min    = 519.5
 # ----------------------------------------------------------------
 
 # four partitions at 52% in a row with 29.76 um channels and edge
-# bands (3,670.08 um wide); north strip at 54% of the frozen top's
-# placed cells and SRAMs (1,233,620 um2) plus the 150 x 150 um
-# keep-out, in 167 rows; 34.02 um bands north and south;
-# 3,670.08 x 1,905.12 um
+# bands (3,670.08 um wide); north strip at 54% of release 1.2's top
+# cells with placement repair and SRAMs (1,024,325 um2) plus the
+# 150 x 150 um keep-out, in 139 rows (525.42 um); 34.02 um bands
+# north and south; 3,670.08 x 1,799.28 um
 [[goal]]
 figure = "die_area_um2"
-max    = 6992000
+max    = 6604000
