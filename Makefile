@@ -68,7 +68,7 @@ COMMON := flow/scripts/common.tcl $(FIXED) $(CONFIG)@Design
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: synth floorplan scan pdn place cts grt route eco final views layout-views sources signoff signoff-faults picture fourstate scan-shift check-burst check-burst-faults ci ci-partition ci-top check-sdc check-faults check-targets check-targets-faults early early-synth clean FORCE
+.PHONY: synth floorplan scan pdn place cts grt route eco final views layout-views sources signoff signoff-faults picture fourstate scan-shift check-burst check-burst-faults check-line-close check-line-close-faults ci ci-partition ci-top check-sdc check-faults check-targets check-targets-faults early early-synth clean FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD_DIR)/1_synth.v
@@ -289,6 +289,14 @@ check-burst:
 check-burst-faults:
 	tests/merge_burst/run.sh --faults
 
+# The status-request order against a closing line, and on a copy of the
+# RTL that writes the closed line first, where every run must fail.
+check-line-close:
+	tests/line_close/run.sh
+
+check-line-close-faults:
+	tests/line_close/run.sh --faults
+
 # Sign-off's early run: constraints and taps of the placed database, or of
 # the synthesized netlist for a level that CI does not place.
 early: $(BUILD_DIR)/5_place.odb
@@ -321,6 +329,7 @@ signoff:
 
 signoff-faults:
 	$(MAKE) check-burst-faults
+	$(MAKE) check-line-close-faults
 	$(MAKE) LEVEL=pca_channel check-em-faults check-tm2-faults check-trunk-faults
 	$(MAKE) LEVEL=cunene_pca check-flat-timing-faults check-clock-tree-faults check-flat-ir-faults
 	$(MAKE) LEVEL=pca_channel check-handoff-faults

@@ -299,20 +299,74 @@ meets the slot's read waits one cycle.
 6.1 Merge
 ---------
 
-The merge files each channel's line results by tag, in four line buffers, one
-for each tag value. A line opens at its tick with the channels whose enable
-bit is set then. It closes when every one of those channels has delivered all
-eight result beats, or at the second tick after it, whichever comes first.
-At the second tick the merge waits 80 cycles, so that result beats that a
-channel sent before that tick reached it are still filed. Each channel's
-result queue holds 16 beats, which covers the 14 beats that a channel sends
-in a row when a release cut short by a framing error is followed by the
-next one, so no delivered beat is lost. Lines are written
-in line-number order, so a line that closes while an older line is still
-open is written after it. A
-channel that has not delivered the whole line by then is missing: the line
-keeps what arrived, and a status record with cause 2 follows its records.
-Results for a line that is not open are dropped.
+The merge holds the lines in a result store of three line buffers, which
+are used in turn, one for each tick. A line opens in the next buffer at its
+tick, with the channels whose enable bit is set when the tick leaves the
+generator, which are the enable bits that reach the partitions with the
+tick. A buffer holds one entry for every channel and column group, and a
+result beat is written into its entry 2 cycles after it leaves
+``line_*``, so the beats of all four channels are taken in every cycle and
+none waits. A beat is filed in the open line whose tag it carries, and only
+for a channel that the line expects. Beats for a line that is not open, and
+a channel's beats for a line that does not expect it, are dropped.
+
+Every entry has a written flag, which is cleared by the core reset and when
+its buffer opens. Only written entries carry hits into the records, so a
+channel that is missing or was disabled leaves nothing of an older line.
+
+A line closes in the earlier of the two cycles given below. A line that
+opens with no channel enabled closes at once and gives no records.
+
+==============================================  ==============================================
+Event                                           Line L closes
+==============================================  ==============================================
+the last expected channel's result beat of      6 cycles later, which is 16 cycles after the
+group 7 leaves ``line_*``                       capture of the count beat that releases its word
+tick L+2 leaves the generator                   81 cycles later, 79 cycles after it reaches the
+                                                partitions
+==============================================  ==============================================
+
+A channel sends no result beat of line L later than 4 cycles after tick L+2
+leaves the generator (section 4.6), so the close at that tick still files
+every beat that was sent. A channel that has not delivered all eight beats
+by then is missing. The line keeps what arrived, and a status record with
+cause 2 follows its records.
+
+Closed lines are written in line-number order, so a line that closes while
+an older line is still open waits for it. A line's event records are
+written to the event FIFO one a cycle, followed by its cause-2 record when
+a channel is missing. The first record is written 4 cycles after the close,
+or 5 cycles after it behind a requested status record. The last is written
+within 37 cycles of the close, or of the older line's last record when the
+line waits, which covers 32 event records, the cause-2 record, one requested
+record that goes ahead and the builder's pipeline. Tick L+3, which opens
+line L's buffer again, leaves 256 cycles after tick L+2, so a buffer is
+always written out before it is reused.
+
+A status request reaches the merge in the cycle after the parser takes its
+header from the inbound FIFO. When a write to CHAN_ENABLE or to a channel
+register was taken in the 5 cycles before the header, the request reaches
+the merge 6 cycles after that write instead. The merge builds the
+requested record (cause 1) in the first cycle in which it is not writing a
+line, and in that cycle the request goes ahead of a closed line that has
+not started. A request that arrives while a line is being written waits
+until that line's last record, its cause-2 record included. The table below
+gives the order for a request that reaches the merge in cycle R against the
+close of line L in cycle C, when no older line is still being written.
+
+=============  ===============================================================
+Request        Records on ``link_tx``
+=============  ===============================================================
+R <= C - 1     the requested record, then line L's records
+R = C          the requested record, then line L's records
+R = C + 1      line L's records, then the requested record
+R >= C + 2     line L's records, then the requested record, which goes ahead
+               of line L+1's records
+=============  ===============================================================
+
+The inbound link is asynchronous to ``clk_core``, so a request that crosses
+``link_rx`` within a few cycles of a close can reach the merge on either
+side of it.
 
 When a line closes, one event record is built for every column with a hit in
 at least one channel, in ascending column order. The channel mask holds the
@@ -501,7 +555,7 @@ tick while a tick is pending               the second tick is dropped as an over
 event FIFO full                            the record is dropped and counted (section 6.3)
 event FIFO empty                           ``link_tx_tvalid`` stays low
 inbound FIFO full                          ``link_rx_tready`` is low
-status request and a line's records        the status record follows the line's records
+status request and a line's records        section 6.1
 two channels' result beats in one cycle    both are merged in order-free fashion; the record
                                            does not depend on arrival order
 a reset of one domain during a transfer    section 7

@@ -73,6 +73,7 @@ done
 step flat_timing  make LEVEL=cunene_pca VIEW_SOURCE=6_final check-flat-timing
 step clock_tree   make LEVEL=cunene_pca VIEW_SOURCE=6_final check-clock-tree
 step fourstate    make fourstate
+step line_close   make check-line-close
 
 mv "$summary.partial" "$summary"
 echo "summary in $summary"
