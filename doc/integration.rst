@@ -366,12 +366,44 @@ top-level LVS                        partitions and SRAMs as black boxes. The pa
 top-level sign-off timing            partitions as their Liberty views. The flat sessions read the
                                      partitions' netlist and SPEF, at slow and fast only
 block timing model                   written from the routed database, with minimum and maximum
-                                     clock tree arcs on both clock pins. In the slow view
-                                     ``clk_core`` gives 0.967 ns (rise) and 2.138 ns (fall) to
-                                     2.742 ns, although the flat sessions' earliest register or
-                                     SRAM clock pin is at 2.211 ns. The sink of the early rising
-                                     arc was not traced
+                                     clock tree arcs on both clock pins, without derates and with
+                                     no driving cell on the clock pins
 ===================================  ================================================================
+
+The clock tree arcs of each view give the earliest and latest arrival of
+each clock edge over every register and SRAM clock pin of the level. Clock
+gates are no sinks, and an SRAM's BIST clock carries no clock. A partition's
+registers count through its clock pin, as the arrival there plus the
+partition view's own arc. The arcs are written without derates and with no
+driving cell on the clock pins, as every other arc of the model is, so the
+chip's own derates and clock driver apply on top of them. The set check
+measures the same arrivals on the final database with the hand-off SPEF of
+each corner and fails on an arc that is off by more than 5% or 50 ps,
+whichever is larger. No arc is accepted with other sinks.
+
+write_timing_model takes a partition's clock pin as a sink without the
+partition's own tree. The views of a level that holds partitions therefore
+have their clock tree arcs rewritten from the full latency of each sink.
+In release 1.2's slow view the early rising arc of ``clk_core`` is the
+arrival at ``u_chan2/clk_core`` alone (0.967 ns), and the set check fails
+on it. The rewritten arcs of ``cunene_pca`` are listed below.
+
+==============  ================  ============  ============  ============  ============
+Clock           Corner            Early rise    Early fall    Late rise     Late fall
+                                  (ns)          (ns)          (ns)          (ns)
+==============  ================  ============  ============  ============  ============
+``clk_core``    slow_1p08V_125C   2.262         2.138         2.730         2.742
+``clk_core``    typ_1p20V_25C     1.427         1.364         1.757         1.782
+``clk_core``    fast_1p32V_m40C   0.964         0.917         1.215         1.228
+``clk_link``    slow_1p08V_125C   0.795         0.782         0.997         0.979
+``clk_link``    typ_1p20V_25C     0.512         0.508         0.644         0.661
+``clk_link``    fast_1p32V_m40C   0.354         0.348         0.454         0.471
+==============  ================  ============  ============  ============  ============
+
+The early rising arc of ``clk_core`` at slow is the earliest register of
+``u_chan2``, reached through the partition. The partition's own arcs of
+``clk_core`` are 1.295 to 1.586 ns at slow, 0.867 to 1.057 ns at typical
+and 0.625 to 0.742 ns at fast.
 
 
 10. Limitations and open items

@@ -11,6 +11,7 @@ HANDOFF_DIR  ?= build/handoff/$(LEVEL)
 HIER_REPORTS ?= $(BUILD_DIR)/reports
 HIER_LOGS    ?= $(LOG_DIR)
 FLAT_CORNERS := slow fast
+CLOCK_CORNERS := slow typ fast
 FLAT_FAULT   ?=
 
 # ----------------------------------------------------------------------------
@@ -37,9 +38,9 @@ FINAL_DB := $(abspath $(BUILD_DIR)/6_final.odb)
 # file fails here.
 final_files := $(FINAL_DB) $(abspath $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.v $(TOP_NETLIST)) \
   $(foreach block,$(BLOCKS),$(call block_netlist,$(block)) $(abspath build/handoff/$(block)/$(block).chains) \
-    $(foreach corner,$(FLAT_CORNERS),$(call block_spef,$(block),$(corner))))
+    $(foreach corner,$(CLOCK_CORNERS),$(call block_spef,$(block),$(corner))))
 ifneq ($(TOP_SPEF),$(HANDOFF_SPEF))
-final_files += $(foreach corner,$(FLAT_CORNERS),$(call top_spef,$(corner)))
+final_files += $(foreach corner,$(CLOCK_CORNERS),$(call top_spef,$(corner)))
 endif
 
 $(sort $(final_files)):
@@ -67,6 +68,10 @@ $(call flat_report,$(1),$(2)): $(call flat_inputs,$(2)) constraints/$(LEVEL)_$(1
 endef
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))
 
+# The clock tree is measured at the typical corner too, in a functional
+# session of its own whose timing verdict counts for no check.
+$(eval $(call flat_session,func,typ))
+
 # The functional session writes the clock report beside its own.
 $(HIER_REPORTS)/clock_tree_%.txt: $(call flat_report,func,%)
 	@test -f $@ || { echo "hier_checks: the func session wrote no $@"; exit 1; }
@@ -88,7 +93,7 @@ endef
 check-flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_report,$(mode),$(corner))))
 	$(call verdicts,$^,$(HIER_REPORTS)/flat_timing.txt)
 
-check-clock-tree: $(foreach corner,$(FLAT_CORNERS),$(HIER_REPORTS)/clock_tree_$(corner).txt)
+check-clock-tree: $(foreach corner,$(CLOCK_CORNERS),$(HIER_REPORTS)/clock_tree_$(corner).txt)
 	$(call verdicts,$^,$(HIER_REPORTS)/clock_tree.txt)
 
 # ----------------------------------------------------------------------------
@@ -154,7 +159,10 @@ HANDOFF_SET    := $(HANDOFF_ABS)/$(LEVEL).gds $(HANDOFF_ABS)/$(LEVEL).v $(HANDOF
 # the level that holds the partitions
 HANDOFF_RUNS := build/signoff/$(LEVEL) $(if $(BLOCKS),$(foreach block,$(BLOCKS),build/signoff/$(block)) $(FLAT_IR_DIR))
 
-handoff: handoff-views $(HANDOFF_SET)
+# The clock arrivals that the views' clock tree arcs are held against
+HANDOFF_CLOCK := $(foreach corner,$(CORNERS),$(abspath $(BUILD_DIR)/reports/handoff_clock_$(corner).txt))
+
+handoff: handoff-views $(HANDOFF_SET) $(HANDOFF_CLOCK)
 	@mkdir -p $(HIER_LOGS)
 	HANDOFF_STEP=check HANDOFF_DIR=$(HANDOFF_ABS) \
 	  $(OPENROAD) -log $(HIER_LOGS)/handoff_check.log flow/scripts/handoff.tcl
@@ -196,6 +204,15 @@ $(HANDOFF_ABS)/$(LEVEL)_%.spef: $(FINAL_DB) flow/scripts/handoff.tcl | $(HANDOFF
 	@mkdir -p $(HIER_LOGS)
 	HANDOFF_STEP=spef CORNER=$* HANDOFF_DIR=$(HANDOFF_ABS) \
 	  $(TIMED) $(OPENROAD) -log $(HIER_LOGS)/handoff_spef_$*.log flow/scripts/handoff.tcl
+
+# The clock arrivals that the set check holds each view's clock tree arcs
+# against are measured on the final database, one corner a session.
+
+$(abspath $(BUILD_DIR)/reports)/handoff_clock_%.txt: $(FINAL_DB) $(HANDOFF_ABS)/$(LEVEL)_%.spef \
+    flow/scripts/handoff.tcl flow/checks/sdc.tcl $(FLOW_SDC) $(BLOCK_VIEWS)
+	@mkdir -p $(HIER_LOGS) $(dir $@)
+	HANDOFF_STEP=clock CORNER=$* HANDOFF_DIR=$(HANDOFF_ABS) \
+	  $(TIMED) $(OPENROAD) -log $(HIER_LOGS)/handoff_clock_$*.log flow/scripts/handoff.tcl
 
 # The flow writes no chain description, so it is traced from the final
 # database. A block's chains count into the level's own.
@@ -260,9 +277,11 @@ endif
 # The set check must fail on a copy without the fast SPEF, on one whose LEF
 # has another size, on views stamped from the placed database, on a scan
 # description without its last chain and on an electromigration table
-# without its Metal1 row. At the level that holds the partitions it must
-# also fail without the IR report and on one that lost a tap.
+# without its Metal1 row, and on a slow view whose first min clock tree arc
+# is set to 0.1 ns. At the level that holds the partitions it must also fail
+# without the IR report and on one that lost a tap.
 HANDOFF_FAULTS := missing_corner:missing lef_size:SIZE stale_views:stamp scan_chain:lists em_layer:Metal1 \
+  clock_arc:min_clock_tree_path \
   $(if $(BLOCKS),missing_ir:_ir.txt.is.missing tap_lost:taps.on.VSS)
 
 check-handoff-faults:
@@ -284,6 +303,8 @@ check-handoff-faults:
 	      grep -v "^$$((last - 1)) *scan_in" $(HANDOFF_ABS)/$(LEVEL)_scan.txt > $$out/$(LEVEL)_scan.txt ;; \
 	    em_layer) rm $$out/$(LEVEL)_em.txt; \
 	      grep -v '^Metal1 ' $(HANDOFF_ABS)/$(LEVEL)_em.txt > $$out/$(LEVEL)_em.txt ;; \
+	    clock_arc) rm $$out/$(LEVEL)_slow.lib; \
+	      sed -f tests/cases/handoff/clock_arc.sed $(HANDOFF_ABS)/$(LEVEL)_slow.lib > $$out/$(LEVEL)_slow.lib ;; \
 	    missing_ir) rm $$out/$(LEVEL)_ir.txt ;; \
 	    tap_lost) rm $$out/$(LEVEL)_ir.txt; \
 	      grep -v '^VSS *north *W/2 ' $(HANDOFF_ABS)/$(LEVEL)_ir.txt > $$out/$(LEVEL)_ir.txt ;; \
@@ -294,5 +315,5 @@ check-handoff-faults:
 	  fi; \
 	  grep -q "ERROR FLW-0334.*$$reason" $$out/check.log \
 	    || { echo "$@: $$fault failed for another reason"; tail -3 $$out/check.log; exit 1; }; \
-	  echo "$@: $$fault caught: $$(grep -m1 'MISS' $$out/handoff_check.txt)"; \
+	  echo "$@: $$fault caught: $$(grep -m1 "MISS.*$$reason" $$out/handoff_check.txt)"; \
 	done

@@ -46,6 +46,75 @@ proc set_driving_cell {args} {}
 source flow/checks/sdc.tcl
 read_sdc_checked [sdc_file $flow_mode]
 
-write_timing_model -library_name ${top_module}_$view -cell_name $top_module \
-  $view_dir/${top_module}_$view.lib.partial
-file rename -force $view_dir/${top_module}_$view.lib.partial $view_dir/${top_module}_$view.lib
+set lib_file $view_dir/${top_module}_$view.lib
+write_timing_model -library_name ${top_module}_$view -cell_name $top_module $lib_file.partial
+
+# ----------------------------------------------------------------------------
+# Clock tree arcs
+# ----------------------------------------------------------------------------
+# write_timing_model takes the arrival at a hardened block's clock pin for a
+# clock tree arc and leaves out the block's own tree, whenever that pin is the
+# earliest or latest sink. The arcs of a level with blocks are therefore
+# rewritten from the full latency that report_clock_latency gives, without
+# derates, as the model itself is written.
+proc clock_latencies {} {
+  unset_timing_derate
+  set text [sta::redirect_string_begin; report_clock_latency -include_internal_latency -digits 5; sta::redirect_string_end]
+  set latencies {}
+  set clock {}
+  set edge {}
+  foreach line [split $text \n] {
+    if {[regexp {^Clock (\S+)$} $line -> clock]} {
+      set edge {}
+    } elseif {[regexp {^(rise|fall) -> (rise|fall)$} $line -> source sink]} {
+      if {$source ne $sink} {
+        utl::error FLW 102 "$clock reaches a sink inverted ($line), which the clock tree arcs cannot hold"
+      }
+      set edge $source
+    } elseif {$edge ne "" && [regexp {^\s*([-0-9.]+)\s+([-0-9.]+) latency$} $line -> early late]} {
+      dict set latencies $clock min $edge $early
+      dict set latencies $clock max $edge $late
+    }
+  }
+  return $latencies
+}
+
+proc rewrite_clock_arcs {file latencies} {
+  set channel [open $file r]
+  set lines [split [read -nonewline $channel] \n]
+  close $channel
+  set pin  {}
+  set side {}
+  set edge {}
+  set count 0
+  set result {}
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set side {}
+    } elseif {[regexp {^\s*timing_type : (\S+);} $line -> type]} {
+      set side [expr {[regexp {^(min|max)_clock_tree_path$} $type -> found] ? $found : ""}]
+    } elseif {$side ne "" && [regexp {^\s*cell_(rise|fall)\(scalar\)} $line -> edge]} {
+    } elseif {$side ne "" && $edge ne "" && [regexp {^(\s*values\(")[^"]+("\);)$} $line -> head tail]} {
+      if {![dict exists $latencies $pin $side $edge]} {
+        utl::error FLW 103 "$file: no measured $side $edge latency of $pin"
+      }
+      set line "$head[dict get $latencies $pin $side $edge]$tail"
+      set edge {}
+      incr count
+    }
+    lappend result $line
+  }
+  set channel [open $file w]
+  puts $channel [join $result \n]
+  close $channel
+  return $count
+}
+
+if {[llength $blocks]} {
+  set arcs [rewrite_clock_arcs $lib_file.partial [clock_latencies]]
+  if {$arcs == 0} {
+    utl::error FLW 105 "$lib_file.partial holds no clock tree arc"
+  }
+  utl::info FLW 104 "$arcs clock tree arc values rewritten with the blocks' own trees"
+}
+file rename -force $lib_file.partial $lib_file
