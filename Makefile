@@ -105,7 +105,7 @@ $(eval $(call stamp_rule,pdn, \
   flow/checks/supply.tcl, $(BUILD_DIR)/3_scan.odb))
 $(eval $(call stamp_rule,place, \
   $(COMMON) $(CONFIG)@Placement flow/scripts/place.tcl flow/scripts/stitch.tcl \
-  flow/scripts/ties.tcl $(FLOW_SDC) flow/checks/sdc.tcl flow/checks/macros.tcl \
+  flow/scripts/ties.tcl flow/scripts/reset_tree.tcl $(FLOW_SDC) flow/checks/sdc.tcl flow/checks/macros.tcl \
   flow/checks/supply.tcl flow/checks/ties.tcl, $(BUILD_DIR)/4_pdn.odb))
 $(eval $(call stamp_rule,cts, \
   $(COMMON) $(CONFIG)@Clock_tree $(CONFIG)@Routing flow/scripts/cts.tcl flow/scripts/clock.tcl flow/scripts/channel.tcl \

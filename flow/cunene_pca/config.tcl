@@ -144,6 +144,13 @@ set repair_setup     1
 set setup_margin     0.6
 set case_ports       {scan_en test_mode}
 
+# Each reset net gets its own buffer tree: leaves of at most the Liberty
+# fanout limit, branches inside a band, one buffer for each band and a root
+# beside the driver.
+set reset_pin        RESET_B
+set reset_fanout     8
+set reset_cells      {leaf sg13g2_buf_8 branch sg13g2_buf_16 band sg13g2_buf_16 root sg13g2_buf_16}
+
 # Tied pins share a tie cell, up to the fanout limit, where their bounding box
 # stays within the span (half perimeter, um).
 set tie_fanout       8

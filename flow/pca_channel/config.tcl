@@ -90,6 +90,13 @@ set repair_setup     1
 set setup_margin     0.3
 set case_ports       {scan_en test_mode}
 
+# Each reset net gets its own buffer tree: leaves of at most the Liberty
+# fanout limit, branches inside a band, one buffer for each band and a root
+# beside the driver.
+set reset_pin        RESET_B
+set reset_fanout     8
+set reset_cells      {leaf sg13g2_buf_8 branch sg13g2_buf_16 band sg13g2_buf_16 root sg13g2_buf_16}
+
 # Tied pins share a tie cell, up to the fanout limit, where their bounding box
 # stays within the span (half perimeter, um).
 set tie_fanout       8
@@ -155,10 +162,14 @@ set antenna_rounds       3
 # ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
-# The ECO on the routed database times against extracted wires, so it works
-# to small margins.
-set eco_setup_margin     0.02
-set eco_hold_margin      0.02
+# The ECO on the routed database times against extracted wires. Setup is
+# repaired to 0.35 ns, because the one functional path left near it
+# (u_input.in_valid_reg to s1_clear_reg, across three bands and two pairs
+# of channel repeaters) fell from +0.316 ns in P22 to +0.168 ns in trial
+# P23 with no change of its own, and hold to 0.035 ns, which keeps the
+# SRAM inputs at P22's +0.024 ns or better in flat timing too.
+set eco_setup_margin     0.35
+set eco_hold_margin      0.035
 set slew_buffer          sg13g2_buf_4
 
 # A second round takes up what the first one's hold cells and routing left:

@@ -34,3 +34,10 @@ write_corner_spefs {slow fast} $build_dir/final
 read_corner_spefs {slow fast} $build_dir/final
 report_stage_timing $report_dir/6_4_final_timing.txt
 report_clock_tree clk_core $report_dir/6_4_final_clock.txt
+
+# Reset trees: latest recovery at slow, earliest removal at fast
+set reset_report $report_dir/6_4_final_reset.txt
+report_checks -path_delay max -path_group asynchronous -corner slow -group_path_count 1 \
+  -fields {slew cap fanout} -digits 3  > $reset_report
+report_checks -path_delay min -path_group asynchronous -corner fast -group_path_count 1 \
+  -fields {slew cap fanout} -digits 3 >> $reset_report

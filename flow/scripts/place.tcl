@@ -56,6 +56,12 @@ read_sdc_checked [sdc_file $flow_mode]
 source flow/scripts/ties.tcl
 
 # ----------------------------------------------------------------------------
+# Reset trees
+# ----------------------------------------------------------------------------
+source flow/scripts/reset_tree.tcl
+build_reset_trees $reset_pin $reset_fanout $reset_cells $report_dir/5_place_reset_tree.txt
+
+# ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
 # buffer_ports skips inputs under case analysis, so those get theirs by
@@ -106,6 +112,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators    >> $timi
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \
   -fields {slew cap fanout} -format full_clock_expanded -digits 3       >> $timing_report
 report_design_area                                                      >> $timing_report
+report_checks -path_delay max -path_group asynchronous -group_path_count 3 \
+  -endpoint_path_count 1 -fields {slew cap fanout} -digits 3            >> $report_dir/5_place_reset_tree.txt
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_design_area
