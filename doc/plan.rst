@@ -107,6 +107,15 @@ Both resets are specified at 16 ``clk_link`` cycles (160 ns, 21.3
 ``clk_core`` cycles) minimum, with both clocks running. The outcome of each
 reset alone is given in the interface specification, section 7.
 
+Each synchronized reset reaches its flops' reset pins through a buffer
+tree of its own, built at placement. Leaves drive at most 8 pins, the
+Liberty fanout limit. The leaves of one band are gathered by branches into
+one buffer for the band, and a root beside the synchronizer (in a partition,
+beside ``rst_core_n``) feeds the band buffers, which sit in the east channel
+where a net spans several bands. The partition's 1,267 reset pins are
+reached in at most 1.5 ns from ``rst_core_n`` at slow, so recovery keeps at
+least 1.0 ns inside the pin's 3.5 ns budget.
+
 
 3. Channel partition
 ====================
