@@ -7,7 +7,9 @@ concrete cases through it. A second review of the plan and the requirements
 added the cases S1 to S6, and a review of the closure at the frozen outline
 added R1 to R4. R5 is the capture mode, which release 1.1 left untimed and
 unsimulated. The merge of release 1.2 was reviewed the same way from the
-requirements and the plan, which added M1 to M4. Each finding that held is listed below with its fix and the
+requirements and the plan, which added M1 to M4. A reading of release 1.2
+as a hand-off added R6 (reset distribution) and R7 (clock arcs of the
+timing views). Each finding that held is listed below with its fix and the
 test or run that covers it. A row stays open until that test or run
 passes.
 
@@ -175,12 +177,24 @@ the run that decided it.
    * - M3
      - medium
      - The interface specification gives neither the cycle in which a line closes nor the order of a status request that arrives as a line closes, so two readings order the records differently.
-     - None in release 1.2, whose interface specification stays as released. Lines close in the same cycle as in release 1.1 (completion seen three cycles after the last beat, 80 cycles after the second later tick), so the order is release 1.1's.
-     - the locked bench and the reference model, whose record windows are release 1.1's
-     - open: the interface specification is held at release 1.1
+     - Section 6.1 of the interface specification describes the result store and gives the close as 6 cycles after the last expected result beat leaves ``line_*``, or 81 cycles after tick L+2 leaves the generator. A status request that reaches the merge in the close cycle or earlier goes ahead of the line's records, and one a cycle later follows them. The RTL and the reference model are unchanged, and the model accepts either order.
+     - bench ``tests/line_close`` (``make check-line-close``), which puts a request at offsets -1, 0 and +1 of both kinds of close and fails at offset 0 on a copy of the RTL with the order swapped (``make check-line-close-faults``)
+     - closed: ``make check-line-close`` passes with seeds 1 and 2 (75 and 81 closes), and the faulty copy is caught at offset 0 with both seeds
    * - M4
      - low
      - The plan bounded a line's records at 36 cycles after its close, which misses a status record that goes ahead of the line.
      - The bound is 37 cycles, still far inside the 176 cycles between the latest close and the next tick.
      - assertion ``buffer_written_out`` in every bench run
      - closed: the locked bench and the burst bench pass with the assertion
+   * - R6
+     - medium
+     - In P22 the partition's worst setup endpoint is reset recovery, +0.134 ns: ``rst_core_n`` reaches its 1,267 reset pins through ten levels of placement buffers, mostly ``buf_1``, 3.169 ns from the pin, while the functional paths keep +0.316 ns. The top's core and link resets have the same structure.
+     - A placement step (``flow/scripts/reset_tree.tcl``) takes off the placement buffers of every reset net and builds a tree by band: leaves of at most 8 pins, branches, one buffer a band in the east channel and a root beside the driver. The partition's ECO repairs setup to 0.35 ns and hold to 0.035 ns. Targets at slow: ``rst_core_n`` to the latest reset pin 1.5 ns at most, recovery +1.0 ns at least, worst setup a functional path of +0.316 ns at least, hold and removal at both corners no worse than +0.024 ns.
+     - the release build's sign-off run of the partition and the flat timing (run records "Reset trees" and "Release 1.3")
+     - open: trial P24 meets every target in the flow's final report (1.276 ns, recovery +2.099 ns, functional +0.368 ns, hold +0.036 ns); the release build decides
+   * - R7
+     - medium
+     - The top's slow Liberty view gives a ``min_clock_tree_path`` of 0.967 ns on ``clk_core`` where the earliest register or SRAM clock pin is at 2.211 ns in the flat sessions, and no check compares a view's clock arcs with the layout.
+     - ``write_timing_model`` drops a partition's own tree when the partition's clock pin is the extreme sink, so a level with partitions rewrites its arcs from the full latency of every sink. The hand-off check measures every register and SRAM clock pin at each corner and fails on an arc off by more than 5% or 50 ps. The clock insertion and skew check adds the typical corner.
+     - ``make handoff-all`` in the release build, and ``make check-handoff-faults`` with one arc altered (run record "Clock tree arcs of the timing views")
+     - open: release 1.2's top set fails on that one arc and passes with the rewritten view; the release build decides
