@@ -489,20 +489,26 @@ proc slew_move {iterm} {
   return [move_pin $iterm $lowest $wanted slew 0 $reach]
 }
 
-if {[info exists eco_clock_slew] && $pad_only} {
-  dict for {name pin} $pins {
-    if {[dict get $pin slew] <= $eco_clock_slew} continue
-    lassign [split $name /] inst_name pin_name
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    set net_name [[$iterm getNet] getName]
-    if {[is_sink [$iterm getInst]] && [dict exists $nets $net_name] && ![dict get $nets $net_name rule]
-        && [slew_move $iterm]} continue
-    lappend report [format "slew     %s keeps %.3f ns in a pad-only round" $name [dict get $pin slew]]
-  }
-} elseif {[info exists eco_clock_slew]} {
+# A register that finds no nearer net in a pad-only round still gets a twin
+# or a repeater below, since sign-off judges its clock pin: in T34 two
+# result-store registers 700 um from their leaf kept 0.215 ns, 209 ps at
+# typical.
+if {[info exists eco_clock_slew]} {
   set stranded [dict create]
   dict for {name pin} $pins {
     if {[dict get $pin slew] <= $eco_clock_slew} continue
+    if {$pad_only} {
+      lassign [split $name /] inst_name pin_name
+      set iterm [[$block findInst $inst_name] findITerm $pin_name]
+      set net_name [[$iterm getNet] getName]
+      if {![is_sink [$iterm getInst]] || ![dict exists $nets $net_name] || [dict get $nets $net_name rule]} {
+        lappend report [format "slew     %s keeps %.3f ns in a pad-only round" $name [dict get $pin slew]]
+        continue
+      }
+      if {[slew_move $iterm]} continue
+      dict lappend stranded $net_name $iterm
+      continue
+    }
     lassign [split $name /] inst_name pin_name
     if {$inst_name in $moved} continue
     set iterm [[$block findInst $inst_name] findITerm $pin_name]

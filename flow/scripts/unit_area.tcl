@@ -59,6 +59,7 @@ set added_units {
   {^(clkbuf|clkload|clk_|cts|clock_|delay_clock|pad_clock)} {clock tree}
   {^(place|fanout|load_slew|wire|input|output|rebuffer|split|hold|repair|eco_|slew_|gate_|max_)} {repair buffers}
   {_buffer[0-9]*$}                                  {repair buffers}
+  {^reset_[0-9]+_}                                  {reset trees}
 }
 
 proc match_unit {name table} {
@@ -222,7 +223,7 @@ if {$total <= 0.0} {
 set order {
   {merge queues} {merge row store} {merge result store} {merge, rest} {parser} {tick generator}
   {event FIFO logic} {inbound link} {outbound link} {partition ports}
-  {reset synchronizers} {clock tree} {repair buffers} {tie cells} {antenna diodes}
+  {reset synchronizers} {clock tree} {reset trees} {repair buffers} {tie cells} {antenna diodes}
   {ports, other} {drives nothing}
 }
 foreach unit [dict keys $area] {
