@@ -185,17 +185,18 @@ The insertion delays below run from the clock pin to the register and SRAM
 clock pins of the whole block, partitions included, in the flat sessions of
 T32 in ``func``. The mean is the sign-off figure over the top's own
 registers, taken midway between early and late arrival, and it is the
-reference of the port budgets in section 6. The typical corner was not
-timed across the hierarchy.
+reference of the port budgets in section 6. The typical figures were
+measured on T32's final files after the release, by the check of a later
+commit.
 
 ==============  ==================  ==============  ============  ==========  ============
 Clock           Corner              Earliest (ns)   Latest (ns)   Skew (ns)   Mean (ns)
 ==============  ==================  ==============  ============  ==========  ============
 ``clk_core``    slow_1p08V_125C     2.211           2.925         0.715       2.475
-``clk_core``    typ_1p20V_25C       not timed       not timed     not timed   1.580
+``clk_core``    typ_1p20V_25C       1.387           1.880         0.493       1.580
 ``clk_core``    fast_1p32V_m40C     0.934           1.297         0.362       1.080
 ``clk_link``    slow_1p08V_125C     0.923           1.236         0.313       1.093
-``clk_link``    typ_1p20V_25C       not timed       not timed     not timed   0.696
+``clk_link``    typ_1p20V_25C       0.584           0.787         0.203       0.696
 ``clk_link``    fast_1p32V_m40C     0.390           0.536         0.146       0.465
 ==============  ==================  ==============  ============  ==========  ============
 
@@ -385,8 +386,10 @@ write_timing_model takes a partition's clock pin as a sink without the
 partition's own tree. The views of a level that holds partitions therefore
 have their clock tree arcs rewritten from the full latency of each sink.
 In release 1.2's slow view the early rising arc of ``clk_core`` is the
-arrival at ``u_chan2/clk_core`` alone (0.967 ns), and the set check fails
-on it. The rewritten arcs of ``cunene_pca`` are listed below.
+arrival at ``u_chan2/clk_core`` alone (0.967 ns), and the set check of a
+later commit fails on it. The hand-off set of release 1.2 keeps that arc.
+The arcs of ``cunene_pca`` rewritten on T32's final database are listed
+below.
 
 ==============  ================  ============  ============  ============  ============
 Clock           Corner            Early rise    Early fall    Late rise     Late fall
@@ -431,6 +434,6 @@ The open items below are the known limitations of Cunene-PCA, section 1
   (``/opt/signoff/sdc.tcl``) for the mean clock arrival. A chip timing
   session without it cannot read them and must give each budget's clock
   reference in its own terms.
-- The typical corner has no insertion figures across the hierarchy.
-- The interface specification's section 6.1 still describes release 1.1's
-  merge storage. The ports behave as it specifies.
+- The partition's worst setup endpoint in P22 is reset recovery
+  (+0.134 ns), behind ten levels of placement buffers on ``rst_core_n``.
+  Release 1.3 builds a reset tree of its own.

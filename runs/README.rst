@@ -66,6 +66,12 @@ P21    0885b13     pca_channel  ECO        +0.134    0.000      +0.024    0     
 T31    0885b13     cunene_pca   ECO        +0.662    0.000      +0.056    0         0      3,670.08 x 1,799.28     result_store_clock
 P22    00d71ec     pca_channel  ECO        +0.134    0.000      +0.024    0         0      880.32 x 1,205.82       release_1_2
 T32    00d71ec     cunene_pca   ECO        +0.571    0.000      +0.079    0         0      3,670.08 x 1,799.28     release_1_2
+P23    a0ccddb     pca_channel  ECO        +0.168    0.000      +0.022    0         0      880.32 x 1,205.82       reset_trees
+P24    fafb416     pca_channel  ECO        +0.368    0.000      +0.036    0         n/r    880.32 x 1,205.82       reset_trees
+T33    a0ccddb     cunene_pca   GRT        +1.198    0.000      +0.115    0         n/r    3,670.08 x 1,799.28     reset_trees
+P25    fafb416     pca_channel  ECO        +0.399    0.000      +0.036    0         0      880.32 x 1,205.82       release_1_3_first
+T34    fafb416     cunene_pca   ECO        +1.229    0.000      +0.080    0         0      3,670.08 x 1,799.28     release_1_3_first
+T35    89c5705     cunene_pca   ECO        +1.229    0.000      +0.075    0         0      3,670.08 x 1,799.28     release_1_3_first
 =====  ==========  ===========  =========  ========  =========  ========  ========  =====  ======================  ========================
 
 T1 ran on an earlier partition abstract of 790.08 x 1,213.38 um and T2 on the
@@ -171,6 +177,20 @@ byte. P22 and T32 come from ``make signoff`` of commit 00d71ec in a clean
 clone with an empty build folder, which passed every step, 22 of 22 (run
 record "Release 1.2"). P22 is P21 byte for byte, and T32 is T31 up to its
 routed database.
+
+P23, P24 and T33 are trials of the reset trees on P22's synthesized and
+gridded databases, in working trees (run record "Reset trees"). P23 is
+commit a0ccddb with the reset step as first written, and its figures are
+the sign-off command's (SIGNOFF PASS). P24 has the flow of commit fafb416,
+and its figures are the flow's final report. T33 is the top with the reset
+step on P22's views, stopped in its first ECO round, and its figures are
+the flow's at global route. P25 and T34 come from ``make signoff`` of
+commit fafb416 in a clean clone with an empty build folder, which passed
+22 of 24 steps: the sign-off command failed the record check at both
+levels and the clock slew check at the top (run record "Release 1.3,
+first build"). T35 is T34's second-round database with the third clock
+round of commit 89c5705, run in a working tree, and its figures are the
+sign-off command's.
 
 The RTL of release 1.1 is frozen at commit 9b15f62, after the result-queue
 fix and the thirteen top core chains; every run from P11 and T6 to T20 is

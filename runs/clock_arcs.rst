@@ -75,4 +75,5 @@ typical   1.387 / 1.880 / 0.493 ns               0.584 / 0.787 / 0.203 ns
 fast      0.934 / 1.297 / 0.362 ns               0.390 / 0.536 / 0.146 ns
 ========  =====================================  =====================================
 
-The release build's arcs are given in run record "Release 1.3".
+The first release build's arcs are given in run record "Release 1.3,
+first build".

@@ -94,4 +94,5 @@ removal slack, fast                      +0.163 ns   +0.271 ns   +0.248 ns
 4. Release build
 ================
 
-The release build (P25, T34) is recorded in run record "Release 1.3".
+The first release build (P25, T34) is recorded in run record "Release 1.3,
+first build".
