@@ -191,10 +191,10 @@ the run that decided it.
      - In P22 the partition's worst setup endpoint is reset recovery, +0.134 ns: ``rst_core_n`` reaches its 1,267 reset pins through ten levels of placement buffers, mostly ``buf_1``, 3.169 ns from the pin, while the functional paths keep +0.316 ns. The top's core and link resets have the same structure.
      - A placement step (``flow/scripts/reset_tree.tcl``) takes off the placement buffers of every reset net and builds a tree by band: leaves of at most 8 pins, branches, one buffer a band in the east channel and a root beside the driver. The partition's ECO repairs setup to 0.35 ns and hold to 0.035 ns. Targets at slow: ``rst_core_n`` to the latest reset pin 1.5 ns at most, recovery +1.0 ns at least, worst setup a functional path of +0.316 ns at least, hold and removal at both corners no worse than +0.024 ns.
      - the release build's sign-off run of the partition and the flat timing (run records "Reset trees" and "Release 1.3")
-     - closed: in ``make signoff`` of commit fafb416, P25's sign-off run gives 1.270 ns from ``rst_core_n`` to the latest reset pin, recovery +2.118 ns, worst setup +0.399 ns on a functional path, hold +0.036 ns and removal +0.228 ns at fast, and flat timing +0.399 / +0.036 ns with removal of +0.650 ns or more in every partition (run record "Release 1.3, first build")
+     - closed: in ``make signoff`` of commit 9fbbd85, the release 1.3 build, P27's sign-off run gives 1.270 ns from ``rst_core_n`` to the latest reset pin, recovery +2.118 ns, worst setup +0.399 ns on a functional path, hold +0.036 ns and removal +0.228 ns at fast, and flat timing +0.399 / +0.036 ns with removal of +0.650 ns or more in every partition (run records "Release 1.3, first build" and "Release 1.3")
    * - R7
      - medium
      - The top's slow Liberty view gives a ``min_clock_tree_path`` of 0.967 ns on ``clk_core`` where the earliest register or SRAM clock pin is at 2.211 ns in the flat sessions, and no check compares a view's clock arcs with the layout.
      - ``write_timing_model`` drops a partition's own tree when the partition's clock pin is the extreme sink, so a level with partitions rewrites its arcs from the full latency of every sink. The hand-off check measures every register and SRAM clock pin at each corner and fails on an arc off by more than 5% or 50 ps. The clock insertion and skew check adds the typical corner.
      - ``make handoff-all`` in the release build, and ``make check-handoff-faults`` with one arc altered (run record "Clock tree arcs of the timing views")
-     - closed: ``make handoff-all`` in ``make signoff`` of commit fafb416 holds 12 arcs of the partition and 24 of the top within 0.001 ns of the final databases (top slow ``clk_core`` early rise 2.263 ns), and ``check-clock-tree`` passes at slow, typical and fast (run record "Release 1.3, first build")
+     - closed: ``make handoff-all`` in ``make signoff`` of commit 9fbbd85, the release 1.3 build, holds 12 arcs of the partition and 24 of the top within 0.001 ns of the final databases (top slow ``clk_core`` early rise 2.263 ns), and ``check-clock-tree`` passes at slow, typical and fast (run records "Release 1.3, first build" and "Release 1.3")
