@@ -72,6 +72,10 @@ T33    a0ccddb     cunene_pca   GRT        +1.198    0.000      +0.115    0     
 P25    fafb416     pca_channel  ECO        +0.399    0.000      +0.036    0         0      880.32 x 1,205.82       release_1_3_first
 T34    fafb416     cunene_pca   ECO        +1.229    0.000      +0.080    0         0      3,670.08 x 1,799.28     release_1_3_first
 T35    89c5705     cunene_pca   ECO        +1.229    0.000      +0.075    0         0      3,670.08 x 1,799.28     release_1_3_first
+P26    9fbbd85     pca_channel  ECO        +0.399    0.000      +0.036    0         0      880.32 x 1,205.82       release_1_3
+T36    9fbbd85     cunene_pca   ECO        n/r       n/r        n/r       n/r       n/r    3,670.08 x 1,799.28     release_1_3
+P27    9fbbd85     pca_channel  ECO        +0.399    0.000      +0.036    0         0      880.32 x 1,205.82       release_1_3
+T37    9fbbd85     cunene_pca   ECO        +1.229    0.000      +0.075    0         0      3,670.08 x 1,799.28     release_1_3
 =====  ==========  ===========  =========  ========  =========  ========  ========  =====  ======================  ========================
 
 T1 ran on an earlier partition abstract of 790.08 x 1,213.38 um and T2 on the
@@ -192,10 +196,22 @@ first build"). T35 is T34's second-round database with the third clock
 round of commit 89c5705, run in a working tree, and its figures are the
 sign-off command's.
 
+P26 and T36 come from a ``make signoff`` of commit 9fbbd85 in a clean
+clone with an empty build folder, which stopped when its machine was shut
+down during the top's sign-off run. P26's figures are its sign-off run's
+(SIGNOFF PASS, lock check run). T36 was built to its final database, and
+no timing figure of it was read. P27 and T37 are release 1.3, from ``make
+signoff`` of the same commit in a clean clone at the same path on a new
+machine, with an empty build folder, which passed every step, 24 of 24
+(run record "Release 1.3"). Their figures are the sign-off command's,
+SIGNOFF PASS at both levels with the lock check run. P27 gives P25's
+figures and T37 gives T35's.
+
 The RTL of release 1.1 is frozen at commit 9b15f62, after the result-queue
 fix and the thirteen top core chains; every run from P11 and T6 to T20 is
 built on it. The RTL of release 1.2 is frozen at commit 191975f, and T31
-and T32 are built on it. The bench runs are recorded in ``bench_first_pass`` and ``bench_mutants``.
+and T32 are built on it, as is every later run, since release 1.3
+changes only the flow. The bench runs are recorded in ``bench_first_pass`` and ``bench_mutants``.
 
 The test command was run from a clean clone of commit a32d043 with an empty
 environment (``env -i`` with only ``PATH``): ``.ci/run`` passed in 6 min 42 s
@@ -207,7 +223,11 @@ and from commit c7e5c11 in 9 min 47 s, with sign-off and flow runs sharing
 the machine. With coverage added at both levels it passed from commits
 858b397 in 9 min 31 s and 2136d4f in 13 min 03 s, for release 1.0
 from cf8a88a in 7 min 34 s and 83973c1 in 7 min 17 s, and for release 1.1
-from e225712 in 6 min 59 s and 5843055 in 5 min 55 s. It ran the lock, design, bench and mutant checks of both
+from e225712 in 6 min 59 s and 5843055 in 5 min 55 s, and for release 1.3
+from a9fab05 in 9 min 39 s, with an empty home folder, while the release
+runs of T37 shared the machine. A first attempt at commit 46c8914 was
+stopped after 38 minutes, because it and four sign-off runs had
+filled the machine's memory (run record "Release 1.3", section 4). It ran the lock, design, bench and mutant checks of both
 levels, both levels through placement with every flow check, the target
 check and its planted faults, the partition's scan shift, the four-state
 simulation and the early sign-off run of both placed levels. In a clone the

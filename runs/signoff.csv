@@ -15,7 +15,7 @@ cunene_pca,synth_cells,20046
 cunene_pca,timed_endpoints,41405
 cunene_pca,wire_length_um,3.47681e+06
 pca_channel,bench_sample_cycles,256
-pca_channel,cell_area_um2,345230
+pca_channel,cell_area_um2,348699
 pca_channel,core_area_um2,1.05255e+06
 pca_channel,die_area_um2,1.06151e+06
 pca_channel,excepted_endpoints,2534
@@ -23,8 +23,8 @@ pca_channel,exceptions,6
 pca_channel,hold_slack_ns,0.036168
 pca_channel,max_delays_ns,4
 pca_channel,period_ns,7.518
-pca_channel,power_mw,42.0189
+pca_channel,power_mw,42.0466
 pca_channel,setup_slack_ns,0.399421
 pca_channel,synth_cells,16237
 pca_channel,timed_endpoints,13848
-pca_channel,wire_length_um,1.10519e+06
+pca_channel,wire_length_um,1.11023e+06
