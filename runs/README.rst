@@ -225,7 +225,7 @@ the machine. With coverage added at both levels it passed from commits
 from cf8a88a in 7 min 34 s and 83973c1 in 7 min 17 s, and for release 1.1
 from e225712 in 6 min 59 s and 5843055 in 5 min 55 s, and for release 1.3
 from a9fab05 in 9 min 39 s, with an empty home folder, while the release
-runs of T37 shared the machine. A first attempt at commit 46c8914 was
+runs of T37 shared the machine, and from c15affc in 8 min 16 s. A first attempt at commit 46c8914 was
 stopped after 38 minutes, because it and four sign-off runs had
 filled the machine's memory (run record "Release 1.3", section 4). It ran the lock, design, bench and mutant checks of both
 levels, both levels through placement with every flow check, the target
