@@ -63,7 +63,10 @@ endif
 BLOCK_VIEWS := $(foreach block,$(BLOCKS),build/$(block)/views/$(block).lef \
                  $(foreach corner,$(CORNERS),build/$(block)/views/$(block)_$(corner).lib))
 
-COMMON := flow/scripts/common.tcl $(FIXED) $(CONFIG)@Design
+# An ECO level reads its base level's settings and adds its own.
+ECO_BASE := $(call config_value,[expr {[info exists eco_base] ? $$eco_base : ""}])
+
+COMMON := flow/scripts/common.tcl $(FIXED) $(CONFIG)@Design $(if $(ECO_BASE),flow/$(ECO_BASE)/config.tcl)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -316,6 +319,8 @@ include flow/mk/layout_checks.mk
 include flow/mk/antenna.mk
 
 include flow/mk/docs.mk
+
+include flow/mk/eco.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off

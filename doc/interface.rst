@@ -118,7 +118,8 @@ Address              Name            Contents
 ===================  ==============  ========================================================
 0x0000               CHAN_ENABLE     bits 3:0, enable of channels 3 to 0; reset 0
 0x0001               TICK_SCALE      bits 15:0, tick-rate scale; reset 0x0100
-0x0100 to 0x01FF     THRESHOLD[z]    zone z: byte k is the threshold code of channel k
+0x0100 to 0x01FF     THRESHOLD[z]    zone z: byte k is the threshold code of channel k;
+                                     255 masks the zone in channel k (release 1.4 on)
 0x1000 + 0x400 k     channel k       channel-local address a = 0x000 to 0x111 (section 3.3)
   + a
 ===================  ==============  ========================================================
@@ -244,10 +245,19 @@ For each released line:
 - haze update H[c] = H[c] + ((I[c] x 256 - H[c]) >> haze_shift), with an
   arithmetic (floor) shift of the signed difference;
 - sum S[c] = R[c-1] + R[c] + R[c+1], 18 bits, with R[-1] = R[32] = 0;
-- hit when S[c] > code x 2^thr_shift, where code is the threshold code that
-  came with the tick that released the line.
+- hit when S[c] > code x 2^thr_shift and code is below 255, where code is
+  the threshold code that came with the tick that released the line.
 
 R uses the haze before the line's update.
+
+A code of 255 masks its zone in its channel, for edge exclusion. A line
+released with code 255 gives no hit in that channel, whatever its sums,
+``haze_shift`` and ``thr_shift``. Its result beats are still sent, so the
+merge closes the line as one without hits in that channel and sends no
+missing-channel record (cause 2) for it. The haze update, the fill and codes
+0 to 254 are not affected. The mask is part of release 1.4. Releases 1.3 and
+earlier lack it and take 255 as an ordinary code, with the threshold
+255 x 2^thr_shift.
 
 4.5 Enable and status
 ---------------------
