@@ -507,3 +507,85 @@ Chains            Clock     Scan pins           Edge
 ================  ========  ==================  =====================
 
 SRAM BIST inputs are tied inactive and ``A_DLY`` and ``B_DLY`` are tied to 1.
+
+11. Edge-exclusion ECO
+======================
+
+Release 1.4 adds one function to release 1.3: a threshold code of 255 masks
+its zone in its channel (interface specification, section 4.4). It is made
+as an ECO on release 1.3's routed databases, so that every other cell,
+wire and view of release 1.3 stands.
+
+11.1 Change
+-----------
+
+The mask lands in the partition's detector alone. The code already reaches
+each partition with its tick, 8 bits wide, and the detector holds it in the
+line's slot until the line's last beat leaves. The hit of each lane is
+cleared where all 8 bits of the slot's code are set, and the sums, the
+line's beats, the haze update and the fill are left as they are. The top's
+RTL, netlist and layout do not change, since the merge already closes a
+line whose beats carry no hits.
+
+The RTL, reference model and testbench changes are patches in ``eco/``.
+``rtl/``, ``model/`` and ``tb/`` keep release 1.3, so ``make`` still
+rebuilds release 1.3's databases, and ``make eco-sources`` writes the
+patched copy that the ECO levels read.
+
+11.2 Method
+-----------
+
+The partition's ECO is one flow stage on release 1.3's final database. It
+resynthesizes the patched RTL with release 1.3's synthesis script, finds the
+registers whose next state differs between the two synthesized netlists by
+an equivalence run on their fan-in cones, and copies those registers'
+fan-in cones from the new netlist into the database as new cells. Cone
+inputs join the nets of the registers and ports of the same name. Gates
+that are then left without a load are removed. The new cells are placed in
+the free sites nearest their pins, with every other cell locked, and only
+the nets whose pins changed are routed again. Fill is then restored, and the
+database, GDS, netlist and views are written. No tool computes the patch.
+
+The top keeps its netlist, placement, clock tree, wiring, pins and outline.
+Only the partition's views are new, and the top's GDS is streamed again
+with the new partition layout. Release 1.3 has no spare cells, so the ECO
+changes the partition's base layers.
+
+11.3 Size and targets
+---------------------
+
+The estimate below is taken from the synthesized netlists before the first
+ECO run. The changed registers are the four ``line_hit`` boundary registers.
+Their fan-in cone, back to registers, ports and tie cells, holds 594 cells in
+the patched netlist and 578 in release 1.3's, most of them the four sum
+comparators and the threshold shifter, which the cone copy takes whole.
+
+==========================  ============  ====================================
+Figure                      Estimate      Goal in the ECO's sign-off
+==========================  ============  ====================================
+cells added                 about 600     1,200 at most
+cells removed               about 600     1,200 at most
+cells resized               about 10      20 at most
+nets routed again           about 700     1,400 at most
+==========================  ============  ====================================
+
+The removed cells are release 1.3's cone with its placement repair buffers,
+and the nets routed again are the cone's own nets, its input nets and the
+registers' D nets. Cells are resized only where a cone input's driver takes
+the new load.
+
+The timing targets are written against release 1.3's final figures (runs
+P27 and T37), at the corners where sign-off measures them.
+
+========================================  ===========================
+Target                                    Bound
+========================================  ===========================
+partition setup, slow                     +0.349 ns at least
+partition hold, fast                      +0.024 ns at least
+reset targets of review row R6            as in section 2.2
+top and flat setup and hold               release 1.3 less 50 ps
+========================================  ===========================
+
+Every other check stands as for release 1.3: electromigration, flat IR drop,
+the strict antenna deck, TM2.bR, the trunk rule, clock insertion and skew
+across the hierarchy, scan shift, capture and the four-state simulation.
