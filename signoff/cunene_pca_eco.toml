@@ -99,3 +99,27 @@ reason = "inbound FIFO words, read by the core only once the synchronized Gray w
 top      = "cunene_pca_burst_tb"
 files    = ["build/eco/src/model/pca_model_pkg.sv", "tests/merge_burst/cunene_pca_burst_tb.sv"]
 plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+
+# ----------------------------------------------------------------------------
+# Frozen top
+# ----------------------------------------------------------------------------
+# The ECO changes the partition alone. The top's own netlist, placement,
+# clock tree, wiring, pins and outline are release 1.3's final database.
+[frozen]
+start  = "build/cunene_pca/6_final.odb"
+keep   = ["netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
+layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2",
+          "Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
+reason = "edge-exclusion ECO of release 1.3: only the partition's views are new"
+
+# ----------------------------------------------------------------------------
+# ECO targets
+# ----------------------------------------------------------------------------
+# Release 1.3's top (run T37) less 50 ps: setup +1.229 ns, hold +0.075 ns.
+[[goal]]
+figure = "setup_slack_ns"
+min    = 1.179
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.025

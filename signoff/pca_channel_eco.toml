@@ -89,3 +89,33 @@ reason = "asserted asynchronously and released by the top's two-flop synchronize
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "part of the partition's scan interface; the partition holds no synchronizer or clock mux, so nothing inside reads it"
+
+# ----------------------------------------------------------------------------
+# ECO targets
+# ----------------------------------------------------------------------------
+# About twice the estimate of the plan's section on the edge-exclusion ECO,
+# and release 1.3's partition (run P27: setup +0.399 ns at slow, hold
+# +0.036 ns at fast) less 50 ps of setup and 12 ps of hold.
+[[goal]]
+figure = "cells_added"
+max    = 1200
+
+[[goal]]
+figure = "cells_removed"
+max    = 1200
+
+[[goal]]
+figure = "cells_resized"
+max    = 20
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1400
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.349
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.024
