@@ -63,8 +63,10 @@ endif
 BLOCK_VIEWS := $(foreach block,$(BLOCKS),build/$(block)/views/$(block).lef \
                  $(foreach corner,$(CORNERS),build/$(block)/views/$(block)_$(corner).lib))
 
-# An ECO level reads its base level's settings and adds its own.
-ECO_BASE := $(call config_value,[expr {[info exists eco_base] ? $$eco_base : ""}])
+# An ECO level reads its base level's settings and adds its own. One whose
+# own layout is frozen takes its base level's final database as it stands.
+ECO_BASE   := $(call config_value,[expr {[info exists eco_base] ? $$eco_base : ""}])
+ECO_LAYOUT := $(call config_value,[expr {[info exists eco_layout] ? $$eco_layout : ""}])
 
 COMMON := flow/scripts/common.tcl $(FIXED) $(CONFIG)@Design $(if $(ECO_BASE),flow/$(ECO_BASE)/config.tcl)
 
@@ -124,10 +126,12 @@ $(eval $(call stamp_rule,eco, \
   flow/scripts/clock_eco.tcl $(if $(BLOCKS),flow/scripts/block_clock.tcl) \
   flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/parasitics.tcl flow/scripts/clock.tcl \
   $(FLOW_SDC) flow/checks/sdc.tcl flow/checks/supply.tcl, $(BUILD_DIR)/6_3_route.odb))
+ifneq ($(ECO_LAYOUT),frozen)
 $(eval $(call stamp_rule,final, \
   $(COMMON) $(CONFIG)@Routing flow/scripts/finish.tcl flow/scripts/parasitics.tcl flow/scripts/clock.tcl flow/scripts/stream.py \
   $(FLOW_SDC) flow/checks/sdc.tcl flow/checks/supply.tcl, $(BUILD_DIR)/6_4_eco.odb \
   $(foreach block,$(BLOCKS),build/$(block)/views/$(block).gds)))
+endif
 $(eval $(call stamp_rule,views, \
   $(COMMON) flow/scripts/views.tcl flow/scripts/parasitics.tcl flow/checks/sdc.tcl $(FLOW_SDC), \
   $(BUILD_DIR)/$(VIEW_SOURCE).odb))
@@ -184,11 +188,13 @@ $(BUILD_DIR)/6_4_eco.odb: $(STAMP_DIR)/eco
 	done
 
 # The final database, its GDS and its netlist come from one stage.
+ifneq ($(ECO_LAYOUT),frozen)
 $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final
 	$(TIMED) $(STAGE) -log $(LOG_DIR)/6_5_final.log flow/scripts/finish.tcl
 	$(TIMED) klayout -zz -r flow/scripts/stream.py -rd build_dir=$(BUILD_DIR) \
 	  -rd top=$(call config_value,$$top_module) -rd blocks_list="$(BLOCKS)" > $(LOG_DIR)/6_6_stream.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/6_6_stream.log; exit 1; }
+endif
 
 # Every view is written in a session of its own, with only its corner loaded,
 # because a session with several corners gives the fast view the slow

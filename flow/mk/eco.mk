@@ -36,3 +36,32 @@ $(ECO_SOURCE_DIR)/applied: build/eco/stamps/sources
 ifneq ($(ECO_BASE),)
 $(STAMP_DIR)/synth: | $(ECO_SOURCE_DIR)/applied
 endif
+
+# ----------------------------------------------------------------------------
+# Level with a frozen layout
+# ----------------------------------------------------------------------------
+# The top keeps release 1.3's final database, DEF and netlist. Only its GDS
+# is streamed again, with the ECO'd partition's layout in place of the old
+# one. The partition's abstract must be the one that the frozen database was
+# placed and routed with, so the stage stops on any difference.
+ifeq ($(ECO_LAYOUT),frozen)
+ECO_BASE_DIR := build/$(ECO_BASE)
+
+$(eval $(call stamp_rule,final, \
+  $(COMMON) flow/scripts/stream.py $(ECO_BASE_DIR)/6_final.odb $(ECO_BASE_DIR)/6_final.def \
+  $(ECO_BASE_DIR)/6_final.v $(foreach block,$(BLOCKS),build/$(block)/views/$(block).gds \
+  build/$(block)/views/$(block).lef), ))
+
+$(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final
+	@set -e; for block in $(BLOCKS); do \
+	  base=build/$${block%_eco}/views/$${block%_eco}.lef; \
+	  cmp -s $$base build/$$block/views/$$block.lef \
+	    || { echo "eco: build/$$block/views/$$block.lef differs from $$base"; exit 1; }; \
+	done
+	cp $(ECO_BASE_DIR)/6_final.def $(ECO_BASE_DIR)/6_final.v $(BUILD_DIR)/
+	cp $(ECO_BASE_DIR)/6_final.odb $(BUILD_DIR)/6_final.odb.partial
+	$(TIMED) klayout -zz -r flow/scripts/stream.py -rd build_dir=$(BUILD_DIR) \
+	  -rd top=$(call config_value,$$top_module) -rd blocks_list="$(BLOCKS)" > $(LOG_DIR)/6_6_stream.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/6_6_stream.log; exit 1; }
+	mv $(BUILD_DIR)/6_final.odb.partial $@
+endif
