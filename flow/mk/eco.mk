@@ -43,7 +43,9 @@ endif
 # The top keeps release 1.3's final database, DEF and netlist. Only its GDS
 # is streamed again, with the ECO'd partition's layout in place of the old
 # one. The partition's abstract must be the one that the frozen database was
-# placed and routed with, so the stage stops on any difference.
+# placed and routed with, so the stage stops on any difference. The stream
+# script finds a block's views under the block's own name, so it runs in a
+# scratch folder that gives the ECO level's views that name.
 ifeq ($(ECO_LAYOUT),frozen)
 ECO_BASE_DIR := build/$(ECO_BASE)
 
@@ -60,8 +62,16 @@ $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final
 	done
 	cp $(ECO_BASE_DIR)/6_final.def $(ECO_BASE_DIR)/6_final.v $(BUILD_DIR)/
 	cp $(ECO_BASE_DIR)/6_final.odb $(BUILD_DIR)/6_final.odb.partial
-	$(TIMED) klayout -zz -r flow/scripts/stream.py -rd build_dir=$(BUILD_DIR) \
-	  -rd top=$(call config_value,$$top_module) -rd blocks_list="$(BLOCKS)" > $(LOG_DIR)/6_6_stream.log 2>&1 \
-	  || { tail -20 $(LOG_DIR)/6_6_stream.log; exit 1; }
+	@set -e; stage=$$(mktemp -d /tmp/streamXXXXXX); trap 'rm -rf "$$stage"' EXIT; \
+	for block in $(BLOCKS); do \
+	  name=$${block%_eco}; mkdir -p $$stage/build/$$name/views; \
+	  for view in lef gds; do \
+	    ln -s $(abspath build)/$$block/views/$$block.$$view $$stage/build/$$name/views/$$name.$$view; \
+	  done; \
+	done; \
+	cd $$stage; \
+	$(TIMED) klayout -zz -r $(abspath flow/scripts/stream.py) -rd build_dir=$(abspath $(BUILD_DIR)) \
+	  -rd top=$(call config_value,$$top_module) -rd blocks_list="$(BLOCKS:%_eco=%)" \
+	  > $(abspath $(LOG_DIR))/6_6_stream.log 2>&1 || { tail -20 $(abspath $(LOG_DIR))/6_6_stream.log; exit 1; }
 	mv $(BUILD_DIR)/6_final.odb.partial $@
 endif
