@@ -365,7 +365,12 @@ ci-partition:
 ci-top: ci-partition
 	$(MAKE) LEVEL=cunene_pca place check-sdc check-targets check-targets-faults early
 
-ci: ci-function-cunene_pca ci-function-pca_channel ci-partition ci-top fourstate
+# The ECO levels' bench runs on the patched copy of the sources.
+ci-eco-%: eco-sources
+	signoff run signoff/$*.toml --only lock,design,bench --out build/signoff/ci_$*
+
+ci: ci-function-cunene_pca ci-function-pca_channel ci-partition ci-top fourstate \
+    ci-eco-cunene_pca_eco ci-eco-pca_channel_eco
 
 clean:
 	rm -rf $(BUILD_DIR)
