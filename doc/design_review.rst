@@ -9,9 +9,11 @@ added R1 to R4. R5 is the capture mode, which release 1.1 left untimed and
 unsimulated. The merge of release 1.2 was reviewed the same way from the
 requirements and the plan, which added M1 to M4. A reading of release 1.2
 as a hand-off added R6 (reset distribution) and R7 (clock arcs of the
-timing views). Each finding that held is listed below with its fix and the
-test or run that covers it. A row stays open until that test or run
-passes.
+timing views). The edge-exclusion ECO of release 1.4 was reviewed from the
+interface specification and the plan's section on the ECO alone, which
+added E1 to E9, and a reading of release 1.3 added R8 to R10. Each finding
+that held is listed below with its fix and the test or run that covers it.
+A row stays open until that test or run passes.
 
 
 1. Findings
@@ -198,3 +200,75 @@ the run that decided it.
      - ``write_timing_model`` drops a partition's own tree when the partition's clock pin is the extreme sink, so a level with partitions rewrites its arcs from the full latency of every sink. The hand-off check measures every register and SRAM clock pin at each corner and fails on an arc off by more than 5% or 50 ps. The clock insertion and skew check adds the typical corner.
      - ``make handoff-all`` in the release build, and ``make check-handoff-faults`` with one arc altered (run record "Clock tree arcs of the timing views")
      - closed: ``make handoff-all`` in ``make signoff`` of commit 9fbbd85, the release 1.3 build, holds 12 arcs of the partition and 24 of the top within 0.001 ns of the final databases (top slow ``clk_core`` early rise 2.263 ns), and ``check-clock-tree`` passes at slow, typical and fast (run records "Release 1.3, first build" and "Release 1.3")
+   * - E1
+     - high
+     - The ECO copies the whole fan-in cone (594 cells) with no location. Only cells with a pin on a cone input or a D net have a placed neighbour, so the comparators' inner gates have no nearest pin and their places, and the +0.349 ns setup target, depend on the order in which a tool happens to place them.
+     - The plan's method places the new cells level by level from the cone's inputs, each at the centre of its placed pins, then legalizes them with every other cell locked (plan, section 11.2). The cone copy stays, because the ECO is made from the resynthesized RTL and no tool computes a smaller patch.
+     - the ECO stage's report and the ECO partition's sign-off timing
+     - open
+   * - E2
+     - medium
+     - The new cone comes from the synthesized netlist without the placement repair buffers that release 1.3's flow gave the old one, and the plan had no repair step and no budget for it or for antenna diodes.
+     - The ECO repairs slew, capacitance and timing on the new cells' nets with buffers and sizes of new cells only, and repairs antennas on the nets routed again; the plan's estimate counts about 20 repair buffers inside the goal for added cells.
+     - the ECO stage's report, the ECO partition's sign-off electrical, timing and antenna checks
+     - open
+   * - E3
+     - medium
+     - The interface specification said only that the threshold table is read once a slot, so a THRESHOLD write near the read could apply from either tick and the one-cycle wait could not be tested.
+     - Interface specification section 5 gives the read cycle (cycle 2 of every slot, the tick's leaving cycle counted as 0), which tick a write in cycles 1, 2 and 3 applies from, and the 64-cycle guard from the beat on ``link_rx``.
+     - the patched bench's THRESHOLD write sweep around the slot's read
+     - open
+   * - E4
+     - medium
+     - Section 4.4 said that a masked channel is never reported missing, which holds only when the channel delivers all eight beats: an overrun tick, an applied disable or late beats leave the line incomplete and the unchanged top sends a cause-2 record.
+     - Section 4.4 gives the cause-2 record for a masked line that is not delivered in full, and that an overrun tick's code is never used.
+     - the patched bench with a masked line behind an overrun and with late beats
+     - open
+   * - E5
+     - low
+     - A status request that meets the close of a line without records had no stated order, because the specification's order rule speaks of the line's records.
+     - Section 6.1 states that a line without records holds the record builder for two cycles after its close, and that a request in those cycles is served after them. The RTL is unchanged.
+     - bench ``tests/line_close`` and the patched bench's all-channel mask case
+     - open
+   * - E6
+     - low
+     - The ECO's timing targets were given without release 1.3's figures, and a flat bound of release 1.3 less 50 ps could pass a partition path that the partition bound rejects, or hide a change of the top's own paths.
+     - Plan section 11.3 lists release 1.3's figures beside each bound; the flat figures take the partition's bounds, and the top's own figures must equal T37's.
+     - the ECO levels' sign-off runs and the flat timing of the ECO'd die
+     - open
+   * - E7
+     - low
+     - Software cannot tell a release 1.3 part from a release 1.4 part, and code 255 gives hits on release 1.3 for ``thr_shift`` up to 9.
+     - Section 4.4 says that no register reports the release, so the host must know it from the part. A release field would change the top, which the ECO keeps.
+     - none: a documented limitation
+     - closed: by the specification's text
+   * - E8
+     - low
+     - The haze was written both as a raw 24-bit register (in the update) and as a 16.8 value (in the residual and the 33rd line's load), which give different residuals.
+     - Sections 4.3 and 4.4 give every formula on the raw register: R = max(I - (H >> 8), 0), and the 33rd line loads H = I x 256. The RTL and the model are unchanged.
+     - bench ``test=fill`` and ``test=gains`` on the unchanged model
+     - closed: by the specification's text
+   * - E9
+     - low
+     - The plan said the detector holds the code until the line's last beat leaves, which allows a design that loads the code of an overrun tick, or that never frees a slot whose last beats are dropped.
+     - Plan section 11.1 states that only a tick that takes a line slot loads its code, and that the slot keeps it until a later tick takes the slot.
+     - the patched bench with an overrun tick of another code
+     - open
+   * - R8
+     - medium
+     - The top's worst supply segment, the Metal1 VSS rail of the top row at (1820.60, 1784.16), went from 71% of the electromigration bar in T32 to 81% in T37 with its cause untraced.
+     - to be traced
+     - the electromigration check on T37 and on release 1.2 rebuilt
+     - open
+   * - R9
+     - medium
+     - The flat IR drop of the die (1.69%) exceeds the sum of the levels' own figures (0.038% and 0.43%) and the plan's 1.6%.
+     - to be split into the top's and the partition's parts
+     - the flat IR run
+     - open
+   * - R10
+     - medium
+     - Builds repeat only in a checkout at the same path.
+     - to be traced
+     - the partition through placement in checkouts at several paths
+     - open

@@ -232,7 +232,7 @@ applied to the end of the first sample that reaches beat 255, so a sample cut
 short by a framing error extends it. Every accumulator write in the fill
 stores the count alone, so all 256 words are written once. The first 32 lines answered after the
 enable carry no hits and all-zero sums, and leave the haze registers alone.
-The 33rd line loads the haze registers (H[c] = I[c]) and also carries no hits
+The 33rd line loads the haze registers (H[c] = I[c] x 256) and also carries no hits
 and zero sums. Detection starts with the 34th line.
 
 4.4 Detector
@@ -240,8 +240,9 @@ and zero sums. Detection starts with the 34th line.
 
 For each released line:
 
-- residual R[c] = max(I[c] - floor(H[c]), 0), where H[c] is the haze of
-  column c in unsigned 16.8 fixed point (24 bits), reset to 0;
+- residual R[c] = max(I[c] - (H[c] >> 8), 0), where H[c] is the 24-bit haze
+  register of column c, which holds the haze in unsigned 16.8 fixed point
+  and is reset to 0;
 - haze update H[c] = H[c] + ((I[c] x 256 - H[c]) >> haze_shift), with an
   arithmetic (floor) shift of the signed difference;
 - sum S[c] = R[c-1] + R[c] + R[c+1], 18 bits, with R[-1] = R[32] = 0;
@@ -252,12 +253,20 @@ R uses the haze before the line's update.
 
 A code of 255 masks its zone in its channel, for edge exclusion. A line
 released with code 255 gives no hit in that channel, whatever its sums,
-``haze_shift`` and ``thr_shift``. Its result beats are still sent, so the
-merge closes the line as one without hits in that channel and sends no
-missing-channel record (cause 2) for it. The haze update, the fill and codes
-0 to 254 are not affected. The mask is part of release 1.4. Releases 1.3 and
-earlier lack it and take 255 as an ordinary code, with the threshold
-255 x 2^thr_shift.
+``haze_shift`` and ``thr_shift``. Its result beats are still sent with their
+sums, so a masked line that the channel delivers in full closes in the merge
+as one without hits in that channel, with no missing-channel record
+(cause 2) for it. A masked line that the channel does not deliver in full,
+because its tick was dropped as an overrun or when the disable was applied,
+or because its last beats were dropped as late (section 4.6), gives a cause-2
+record like any other line. The code is the one that came with the tick
+that released the line, so an overrun tick's code is never used. The haze
+update, the fill and codes 0 to 254 are not affected.
+
+The mask is part of release 1.4. Releases 1.3 and earlier lack it and take
+255 as an ordinary code, with the threshold 255 x 2^thr_shift, which is
+below the largest sum for ``thr_shift`` up to 9. No register reports the
+release, so the host must know it from the part.
 
 4.5 Enable and status
 ---------------------
@@ -296,11 +305,19 @@ leaves the generator in the slot's first cycle.
 
 Each tick increments a 20-bit line number, which starts at 0 after reset, so
 the first tick is line 1. The tick's tag is the line number's low two bits,
-and its zone is radius[15:8] as sampled at the start of the previous slot. The threshold table is
-read at that zone once every slot, so each channel's 8-bit code comes with
-the tick. A tick reaches all four channels in the same cycle, 2 cycles after
-the generator (the specification allows 3). A threshold-table write that
-meets the slot's read waits one cycle.
+and its zone is radius[15:8] as sampled at the start of the previous slot.
+Counting the cycle in which a slot's tick leaves the generator as cycle 0,
+the threshold table is read at that zone in cycle 2 of every slot, and the
+code read in slot N - 1 goes with the tick that leaves at the start of
+slot N, so each channel's 8-bit code comes with the tick. A tick reaches all
+four channels in the same cycle, 2 cycles after the generator (the
+specification allows 3). A threshold-table write that takes effect in
+cycle 1 of slot N - 1 or earlier applies from the tick of slot N. A write
+that takes effect in cycle 2 meets the read and waits one cycle, so like a
+write in cycle 3 or later it applies from the tick of slot N + 1. Since a
+write takes effect within 64 cycles of its beat's transfer (section 3.1), a
+beat transferred 64 cycles or more before cycle 2 of slot N - 1 applies from
+the tick of slot N.
 
 
 6. Merge and event records
@@ -382,7 +399,10 @@ When a line closes, one event record is built for every column with a hit in
 at least one channel, in ascending column order. The channel mask holds the
 channels with a hit at that column, and the peak is the largest sum among
 them; between equal sums the lowest channel wins. The last record of the line
-has its last bit set. A line with no hits produces no event records.
+has its last bit set. A line with no hits produces no event records. Such a
+line, masked or not, still holds the record builder for two cycles after
+its close, and a status request that reaches the merge in those cycles is
+served after them, with the line number of the newest tick as usual.
 
 6.2 Records
 -----------

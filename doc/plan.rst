@@ -520,8 +520,10 @@ wire and view of release 1.3 stands.
 -----------
 
 The mask lands in the partition's detector alone. The code already reaches
-each partition with its tick, 8 bits wide, and the detector holds it in the
-line's slot until the line's last beat leaves. The hit of each lane is
+each partition with its tick, 8 bits wide. A tick that takes a line slot
+loads the slot's code, and an overrun tick, which takes no slot, loads
+nothing, so a line is judged with the code of the tick that released it.
+The slot keeps its code until a later tick takes it again. The hit of each lane is
 cleared where all 8 bits of the slot's code are set, and the sums, the
 line's beats, the haze update and the fill are left as they are. The top's
 RTL, netlist and layout do not change, since the merge already closes a
@@ -541,10 +543,14 @@ registers whose next state differs between the two synthesized netlists by
 an equivalence run on their fan-in cones, and copies those registers'
 fan-in cones from the new netlist into the database as new cells. Cone
 inputs join the nets of the registers and ports of the same name. Gates
-that are then left without a load are removed. The new cells are placed in
-the free sites nearest their pins, with every other cell locked, and only
-the nets whose pins changed are routed again. Fill is then restored, and the
-database, GDS, netlist and views are written. No tool computes the patch.
+that are then left without a load are removed. Most new cells have no pin
+on a placed net, so they are placed level by level from the cone's inputs,
+each at the centre of its already placed pins, and then legalized into free
+sites with every other cell locked. The new cells' nets are then repaired
+for slew, capacitance and timing with buffers and sizes of new cells only,
+only the nets whose pins changed are routed again, and antennas are
+repaired on them. Fill is then restored, and the database, GDS, netlist and
+views are written. No tool computes the patch.
 
 The top keeps its netlist, placement, clock tree, wiring, pins and outline.
 Only the partition's views are new, and the top's GDS is streamed again
@@ -571,20 +577,31 @@ nets routed again           about 700     1,400 at most
 
 The removed cells are release 1.3's cone with its placement repair buffers,
 and the nets routed again are the cone's own nets, its input nets and the
-registers' D nets. Cells are resized only where a cone input's driver takes
-the new load.
+registers' D nets. The repair of the new cone adds about as many buffers
+as release 1.3's placement gave the old one (about 20) and perhaps a few
+antenna diodes, which the goal for added cells covers. Existing cells are
+resized only where a cone input's driver takes the new load.
 
 The timing targets are written against release 1.3's final figures (runs
-P27 and T37), at the corners where sign-off measures them.
+P27 and T37), at the corners where sign-off measures them. The top's own
+paths do not change, since its netlist and wiring are kept and every
+partition port is registered, so its figures must equal T37's.
 
-========================================  ===========================
-Target                                    Bound
-========================================  ===========================
-partition setup, slow                     +0.349 ns at least
-partition hold, fast                      +0.024 ns at least
-reset targets of review row R6            as in section 2.2
-top and flat setup and hold               release 1.3 less 50 ps
-========================================  ===========================
+=====================================  =================  ======================
+Target                                 Release 1.3        Bound
+=====================================  =================  ======================
+partition setup, slow                  +0.399 ns (P27)    +0.349 ns at least
+partition hold, fast                   +0.036 ns (P27)    +0.024 ns at least
+``rst_core_n`` to latest reset pin     1.270 ns (P27)     1.5 ns at most
+partition recovery, slow               +2.118 ns (P27)    +1.0 ns at least
+top setup, slow                        +1.229 ns (T37)    +1.179 ns at least
+top hold, fast                         +0.075 ns (T37)    +0.025 ns at least
+flat setup, slow                       +0.399 ns          +0.349 ns at least
+flat hold, fast                        +0.036 ns          +0.024 ns at least
+=====================================  =================  ======================
+
+The flat figures are those of paths inside a partition, so they take the
+partition's bounds.
 
 Every other check stands as for release 1.3: electromigration, flat IR drop,
 the strict antenna deck, TM2.bR, the trunk rule, clock insertion and skew
