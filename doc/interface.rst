@@ -118,8 +118,7 @@ Address              Name            Contents
 ===================  ==============  ========================================================
 0x0000               CHAN_ENABLE     bits 3:0, enable of channels 3 to 0; reset 0
 0x0001               TICK_SCALE      bits 15:0, tick-rate scale; reset 0x0100
-0x0100 to 0x01FF     THRESHOLD[z]    zone z: byte k is the threshold code of channel k;
-                                     255 masks the zone in channel k (release 1.4 on)
+0x0100 to 0x01FF     THRESHOLD[z]    zone z: byte k is the threshold code of channel k
 0x1000 + 0x400 k     channel k       channel-local address a = 0x000 to 0x111 (section 3.3)
   + a
 ===================  ==============  ========================================================
@@ -246,27 +245,10 @@ For each released line:
 - haze update H[c] = H[c] + ((I[c] x 256 - H[c]) >> haze_shift), with an
   arithmetic (floor) shift of the signed difference;
 - sum S[c] = R[c-1] + R[c] + R[c+1], 18 bits, with R[-1] = R[32] = 0;
-- hit when S[c] > code x 2^thr_shift and code is below 255, where code is
-  the threshold code that came with the tick that released the line.
+- hit when S[c] > code x 2^thr_shift, where code is the threshold code that
+  came with the tick that released the line.
 
 R uses the haze before the line's update.
-
-A code of 255 masks its zone in its channel, for edge exclusion. A line
-released with code 255 gives no hit in that channel, whatever its sums,
-``haze_shift`` and ``thr_shift``. Its result beats are still sent with their
-sums, so a masked line that the channel delivers in full closes in the merge
-as one without hits in that channel, with no missing-channel record
-(cause 2) for it. A masked line that the channel does not deliver in full,
-because its tick was dropped as an overrun or when the disable was applied,
-or because its last beats were dropped as late (section 4.6), gives a cause-2
-record like any other line. The code is the one that came with the tick
-that released the line, so an overrun tick's code is never used. The haze
-update, the fill and codes 0 to 254 are not affected.
-
-The mask is part of release 1.4. Releases 1.3 and earlier lack it and take
-255 as an ordinary code, with the threshold 255 x 2^thr_shift, which is
-below the largest sum for ``thr_shift`` up to 9. No register reports the
-release, so the host must know it from the part.
 
 4.5 Enable and status
 ---------------------
@@ -400,7 +382,7 @@ at least one channel, in ascending column order. The channel mask holds the
 channels with a hit at that column, and the peak is the largest sum among
 them; between equal sums the lowest channel wins. The last record of the line
 has its last bit set. A line with no hits produces no event records. Such a
-line, masked or not, still holds the record builder for two cycles after
+line still holds the record builder for two cycles after
 its close, and a status request that reaches the merge in those cycles is
 served after them, with the line number of the newest tick as usual.
 
@@ -452,7 +434,8 @@ built on the link side and carries only type, last, cause and zeros.
 A requested status record is written after the records of the line being
 written, if any, and before those of the next. A cause-2 record follows the
 records of its line. A status request holds the packets behind it until its
-record is built, so the record shows the effect of every earlier write. A
+record is written to the event FIFO, so the record shows the effect of every
+earlier packet and of no later one. A
 request taken before a link reset is answered after it, unless its record is
 offered while the event FIFO flushes; the record is then dropped and counted
 like any other.
@@ -508,10 +491,16 @@ rst_link_n     All link state returns to reset values; ``link_tx_tvalid`` falls.
 While either side of a FIFO is in reset or its flush is not yet complete,
 ``link_rx_tready`` is low, no new record is offered on ``link_tx``, and
 nothing is read from the FIFO. An empty FIFO delivers nothing across a reset.
-A reset of the other domain reaches a FIFO side through its synchronizers, so
-``link_rx_tready`` falls and offers on ``link_tx`` stop within 3 ``clk_link``
-cycles of a ``rst_core_n`` assertion. Up to 2 beats or records can still be
-taken or sent in that window, and they are lost with the FIFO's contents.
+A ``rst_core_n`` assertion reaches the link ports' registers through a
+``clk_link`` reset synchronizer, ahead of the flush. ``link_rx_tready`` is low
+and no new record is offered on ``link_tx`` from the first ``clk_link`` edge
+after the assertion, or from the second when the assertion falls within that
+edge's setup time. So at most 2 beats are taken after the assertion, and only
+1 unless it falls within the first edge's setup time. They are lost with the
+FIFO's contents. A new record can be offered after the assertion only at the
+first edge and only when the assertion falls within its setup time. An
+offered record stays offered until it is taken, and records read from the
+event FIFO but not offered are lost with its contents.
 
 
 8. Channel partition ports

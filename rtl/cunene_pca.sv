@@ -46,6 +46,7 @@ module cunene_pca
 
   logic core_rst_n;
   logic link_rst_n;
+  logic core_rst_link_n;
 
   pca_reset_sync u_core_reset (
     .clk       (clk_core),
@@ -59,6 +60,16 @@ module cunene_pca
     .rst_in_n  (rst_link_n),
     .test_mode (test_mode),
     .rst_out_n (link_rst_n)
+  );
+
+  // The core reset's assertion reaches the link ports' registers at the next
+  // clk_link edge, ahead of the FIFO flush that follows it through the
+  // handshake synchronizers.
+  pca_reset_sync u_core_reset_link (
+    .clk       (clk_link),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_rst_link_n)
   );
 
   // ----------------------------------------------------------------------------
@@ -81,6 +92,7 @@ module cunene_pca
   logic [31:0]               write_data;
   logic                      status_request;
   logic                      status_taken;
+  logic                      status_written;
   logic                      packet_error;
   logic                      packet_error_clear;
   logic [CHANNELS*4-1:0]     sts;
@@ -93,6 +105,7 @@ module cunene_pca
     .link_rx_tdata  (link_rx_tdata),
     .link_rx_tlast  (link_rx_tlast),
     .link_rx_tready (link_rx_tready),
+    .core_active    (core_rst_link_n),
     .clk_core       (clk_core),
     .rst_core_n     (core_rst_n),
     .beat_valid     (beat_valid),
@@ -126,6 +139,7 @@ module cunene_pca
     .write_data         (write_data),
     .status_request     (status_request),
     .status_taken       (status_taken),
+    .status_written     (status_written),
     .packet_error       (packet_error),
     .packet_error_clear (packet_error_clear),
     .scan_en            (scan_en)
@@ -520,6 +534,7 @@ module cunene_pca
     .sts                (sts),
     .status_request     (status_request),
     .status_taken       (status_taken),
+    .status_written     (status_written),
     .packet_error       (packet_error),
     .packet_error_clear (packet_error_clear),
     .push               (push),
@@ -553,6 +568,7 @@ module cunene_pca
     .fifo_data      (fifo_data),
     .fifo_ready     (fifo_ready),
     .fifo_flush     (tx_flush),
+    .core_active    (core_rst_link_n),
     .link_tx_tvalid (link_tx_tvalid),
     .link_tx_tdata  (link_tx_tdata),
     .link_tx_tlast  (link_tx_tlast),

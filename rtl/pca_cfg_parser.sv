@@ -27,6 +27,7 @@ module pca_cfg_parser
 
   output logic                      status_request,
   input  logic                      status_taken,
+  input  logic                      status_written,
   output logic                      packet_error,
   input  logic                      packet_error_clear,
 
@@ -74,6 +75,7 @@ module pca_cfg_parser
   logic       enable_settling;
   logic       status_settling;
   logic       status_pending;
+  logic       status_building;
   logic       held;
   logic       can_take;
 
@@ -90,8 +92,9 @@ module pca_cfg_parser
 
   // A table write that meets the slot read stays one more cycle in its
   // register, and the shared data register must not move under it. A status
-  // request holds the packets behind it until its record is built, so the
-  // record shows every earlier write and no later one.
+  // request holds the packets behind it until its record is written to the
+  // event FIFO, because the packet error and the dropped count enter the
+  // record only then.
   assign can_take = !(thr_write && thr_busy)
                  && !(state == WRITE && held)
                  && !status_pending;
@@ -158,8 +161,9 @@ module pca_cfg_parser
     if (!rst_core_n) begin
       chan_enable    <= '0;
       tick_scale     <= 16'h0100;
-      status_pending <= 1'b0;
-      packet_error   <= 1'b0;
+      status_pending  <= 1'b0;
+      status_building <= 1'b0;
+      packet_error    <= 1'b0;
     end else begin
       if (data_accept && is_enable) begin
         chan_enable <= beat_data[CHANNELS-1:0];
@@ -169,8 +173,13 @@ module pca_cfg_parser
       end
       if (header_accept && opcode == OP_STATUS) begin
         status_pending <= 1'b1;
-      end else if (status_taken) begin
+      end else if (status_written) begin
         status_pending <= 1'b0;
+      end
+      if (status_taken) begin
+        status_building <= 1'b1;
+      end else if (status_written) begin
+        status_building <= 1'b0;
       end
       packet_error <= error_set || (packet_error && !packet_error_clear);
     end
@@ -203,7 +212,7 @@ module pca_cfg_parser
 
   assign enable_settling = (enable_count != '0);
   assign status_settling = (status_count != '0);
-  assign status_request  = status_pending && !status_settling;
+  assign status_request  = status_pending && !status_building && !status_settling;
 
   // ----------------------------------------------------------------------------
   // Table and channel writes

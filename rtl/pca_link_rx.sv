@@ -8,6 +8,7 @@ module pca_link_rx (
   input  logic [31:0] link_rx_tdata,
   input  logic        link_rx_tlast,
   output logic        link_rx_tready,
+  input  logic        core_active,
 
   input  logic        clk_core,
   input  logic        rst_core_n,
@@ -79,7 +80,7 @@ module pca_link_rx (
       link_rx_tready <= 1'b0;
     end else begin
       rx_valid       <= link_rx_tvalid & link_rx_tready;
-      link_rx_tready <= ready_next;
+      link_rx_tready <= ready_next & core_active;
     end
   end
 
@@ -184,6 +185,9 @@ module pca_link_rx (
 
   // Ready is a port register, so the beat in the port register and the beat
   // that may arrive under the current ready are both counted against the space.
+  // A core reset drops it at the next edge without waiting for the flush. It
+  // changes only at clock edges, so the host and this side always agree on
+  // which beats were taken.
   assign used       = write_ptr - read_ptr_link;
   assign committed  = {1'b0, used} + rx_valid + link_rx_tready;
   assign ready_next = !link_flush && (committed < (PTR_BITS + 1)'(DEPTH));
@@ -253,6 +257,13 @@ module pca_link_rx (
       link_checked <= 1'b0;
     end else begin
       link_checked <= 1'b1;
+    end
+  end
+
+  // no ready after an edge that saw the core in reset
+  always @(posedge clk_link) begin
+    if (link_checked && !$past(core_active)) begin
+      ready_low_in_core_reset : assert (!link_rx_tready);
     end
   end
 

@@ -9,6 +9,7 @@ module pca_link_tx (
   input  logic [63:0] fifo_data,
   output logic        fifo_ready,
   input  logic        fifo_flush,
+  input  logic        core_active,
 
   output logic        link_tx_tvalid,
   output logic [63:0] link_tx_tdata,
@@ -32,7 +33,9 @@ module pca_link_tx (
 
   // A flush that is not the link's own reset comes from a core reset. If the
   // last record sent left its line open, a cause-3 record closes it once the
-  // flush has finished and the offered record is taken.
+  // flush has finished and the offered record is taken. From the first edge of
+  // a core reset no record is offered, and one taken from the FIFO before the
+  // flush arrives is lost with the FIFO's contents.
   assign slot_free      = !link_tx_tvalid || link_tx_tready;
   assign open_line_next = (link_tx_tvalid && link_tx_tready) ? !link_tx_tlast : open_line;
   assign close_line     = interrupted && !fifo_flush && slot_free && open_line_next;
@@ -62,7 +65,7 @@ module pca_link_tx (
       link_tx_tvalid <= 1'b0;
       link_tx_tlast  <= 1'b0;
     end else if (slot_free) begin
-      link_tx_tvalid <= load || close_line;
+      link_tx_tvalid <= (load || close_line) && core_active;
       link_tx_tlast  <= close_line || (load && fifo_data[LAST_BIT]);
     end
   end
@@ -84,6 +87,13 @@ module pca_link_tx (
       checked <= 1'b0;
     end else begin
       checked <= 1'b1;
+    end
+  end
+
+  // no new offer after an edge that saw the core in reset
+  always @(posedge clk_link) begin
+    if (checked && !$past(core_active) && $past(slot_free)) begin
+      no_offer_in_core_reset : assert (!link_tx_tvalid);
     end
   end
 

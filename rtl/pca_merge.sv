@@ -22,6 +22,7 @@ module pca_merge
 
   input  logic                               status_request,
   output logic                               status_taken,
+  output logic                               status_written,
   input  logic                               packet_error,
   output logic                               packet_error_clear,
 
@@ -530,6 +531,7 @@ module pca_merge
   assign push      = record_valid;
   assign push_data = record_status ? {record[63:16], dropped, packet_error, record[6:0]} : record;
 
+  assign status_written     = record_valid && record_requested;
   assign dropped_clear      = push_taken && record_requested;
   assign packet_error_clear = dropped_clear;
 
