@@ -365,12 +365,12 @@ ci-partition:
 ci-top: ci-partition
 	$(MAKE) LEVEL=cunene_pca place check-sdc check-targets check-targets-faults early
 
-# The ECO levels' bench runs on the patched copy of the sources.
+# The edge-exclusion ECO's bench on the patched copy of the sources. It is
+# not part of CI or make signoff.
 ci-eco-%: eco-sources
 	signoff run signoff/$*.toml --only lock,design,bench --out build/signoff/ci_$*
 
-ci: ci-function-cunene_pca ci-function-pca_channel ci-partition ci-top fourstate \
-    ci-eco-cunene_pca_eco ci-eco-pca_channel_eco
+ci: ci-function-cunene_pca ci-function-pca_channel ci-partition ci-top fourstate
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -511,10 +511,14 @@ SRAM BIST inputs are tied inactive and ``A_DLY`` and ``B_DLY`` are tied to 1.
 11. Edge-exclusion ECO
 ======================
 
-Release 1.4 adds one function to release 1.3: a threshold code of 255 masks
-its zone in its channel (interface specification, section 4.4). It is made
-as an ECO on release 1.3's routed databases, so that every other cell,
-wire and view of release 1.3 stands.
+An edge exclusion, in which a threshold code of 255 masks its zone in its
+channel, is planned as an ECO on release 1.3's routed databases, so that
+every other cell, wire and view of release 1.3 stands. It is deferred and is
+part of no release, and the interface specification does not describe it.
+Its patches in ``eco/``, its levels ``pca_channel_eco`` and ``cunene_pca_eco``
+and their sign-off configurations run at commit ff0b04e, on release 1.3's
+RTL. They are outside ``make signoff`` and CI, and the partition's ECO stage
+described below is not written.
 
 11.1 Change
 -----------
