@@ -9,9 +9,12 @@ added R1 to R4. R5 is the capture mode, which release 1.1 left untimed and
 unsimulated. The merge of release 1.2 was reviewed the same way from the
 requirements and the plan, which added M1 to M4. A reading of release 1.2
 as a hand-off added R6 (reset distribution) and R7 (clock arcs of the
-timing views). The edge-exclusion ECO of release 1.4 was reviewed from the
-interface specification and the plan's section on the ECO alone, which
-added E1 to E9, and a reading of release 1.3 added R8 to R10. Each finding
+timing views). The edge-exclusion ECO, planned on release 1.3 and deferred,
+was reviewed from the interface specification and the plan's section on the
+ECO alone, which added E1 to E9, and a reading of release 1.3 added R8 to
+R10. Two faults seen at the ports of release 1.3 are D1 and D2, and a review
+of their repair from the requirements, the plan and the interface
+specification added F1 to F9. Each finding
 that held is listed below with its fix and the test or run that covers it.
 A row stays open until that test or run passes.
 
@@ -205,43 +208,43 @@ the run that decided it.
      - The ECO copies the whole fan-in cone (594 cells) with no location. Only cells with a pin on a cone input or a D net have a placed neighbour, so the comparators' inner gates have no nearest pin and their places, and the +0.349 ns setup target, depend on the order in which a tool happens to place them.
      - The plan's method places the new cells level by level from the cone's inputs, each at the centre of its placed pins, then legalizes them with every other cell locked (plan, section 11.2). The cone copy stays, because the ECO is made from the resynthesized RTL and no tool computes a smaller patch.
      - the ECO stage's report and the ECO partition's sign-off timing
-     - open
+     - deferred with the ECO (plan, section 11)
    * - E2
      - medium
      - The new cone comes from the synthesized netlist without the placement repair buffers that release 1.3's flow gave the old one, and the plan had no repair step and no budget for it or for antenna diodes.
      - The ECO repairs slew, capacitance and timing on the new cells' nets with buffers and sizes of new cells only, and repairs antennas on the nets routed again; the plan's estimate counts about 20 repair buffers inside the goal for added cells.
      - the ECO stage's report, the ECO partition's sign-off electrical, timing and antenna checks
-     - open
+     - deferred with the ECO (plan, section 11)
    * - E3
      - medium
      - The interface specification said only that the threshold table is read once a slot, so a THRESHOLD write near the read could apply from either tick and the one-cycle wait could not be tested.
      - Interface specification section 5 gives the read cycle (cycle 2 of every slot, the tick's leaving cycle counted as 0), which tick a write in cycles 1, 2 and 3 applies from, and the 64-cycle guard from the beat on ``link_rx``.
      - the patched bench's THRESHOLD write sweep around the slot's read
-     - open
+     - open: the text stands, and the bench case belongs to the deferred ECO
    * - E4
      - medium
      - Section 4.4 said that a masked channel is never reported missing, which holds only when the channel delivers all eight beats: an overrun tick, an applied disable or late beats leave the line incomplete and the unchanged top sends a cause-2 record.
      - Section 4.4 gives the cause-2 record for a masked line that is not delivered in full, and that an overrun tick's code is never used.
      - the patched bench with a masked line behind an overrun and with late beats
-     - open
+     - deferred with the ECO (plan, section 11)
    * - E5
      - low
      - A status request that meets the close of a line without records had no stated order, because the specification's order rule speaks of the line's records.
      - Section 6.1 states that a line without records holds the record builder for two cycles after its close, and that a request in those cycles is served after them. The RTL is unchanged.
      - bench ``tests/line_close`` and the patched bench's all-channel mask case
-     - open
+     - open: the text stands, and the bench case belongs to the deferred ECO
    * - E6
      - low
      - The ECO's timing targets were given without release 1.3's figures, and a flat bound of release 1.3 less 50 ps could pass a partition path that the partition bound rejects, or hide a change of the top's own paths.
      - Plan section 11.3 lists release 1.3's figures beside each bound; the flat figures take the partition's bounds, and the top's own figures must equal T37's.
      - the ECO levels' sign-off runs and the flat timing of the ECO'd die
-     - open
+     - deferred with the ECO (plan, section 11)
    * - E7
      - low
-     - Software cannot tell a release 1.3 part from a release 1.4 part, and code 255 gives hits on release 1.3 for ``thr_shift`` up to 9.
-     - Section 4.4 says that no register reports the release, so the host must know it from the part. A release field would change the top, which the ECO keeps.
+     - Software cannot tell a part without the mask from a part with it, and code 255 gives hits without the mask for ``thr_shift`` up to 9.
+     - The specification is to say that no register reports the mask, so the host must know it from the part. A release field would change the top, which the ECO keeps.
      - none: a documented limitation
-     - closed: by the specification's text
+     - deferred with the ECO (plan, section 11)
    * - E8
      - low
      - The haze was written both as a raw 24-bit register (in the update) and as a 16.8 value (in the residual and the 33rd line's load), which give different residuals.
@@ -253,7 +256,7 @@ the run that decided it.
      - The plan said the detector holds the code until the line's last beat leaves, which allows a design that loads the code of an overrun tick, or that never frees a slot whose last beats are dropped.
      - Plan section 11.1 states that only a tick that takes a line slot loads its code, and that the slot keeps it until a later tick takes the slot.
      - the patched bench with an overrun tick of another code
-     - open
+     - deferred with the ECO (plan, section 11)
    * - R8
      - medium
      - The top's worst supply segment, the Metal1 VSS rail of the top row at (1820.60, 1784.16), went from 71% of the electromigration bar in T32 to 81% in T37 with its cause untraced.
@@ -272,3 +275,69 @@ the run that decided it.
      - to be traced
      - the partition through placement in checkouts at several paths
      - open
+   * - D1
+     - high
+     - A status request (0x02000000 with ``tlast``) followed in the next ``clk_link`` cycle by an unknown opcode (0xFF000000 with ``tlast``) gives a record with packet error 1, and the next request's record 0. The parser took the next header one cycle after the merge took the request, while the packet error enters the record and is cleared three cycles later, at its write to the event FIFO.
+     - The parser holds the packets behind a request until its record is written to the event FIFO (interface specification, section 6.2), so no packet behind the request changes any status field before the write, and an error that arrives before the write is still reported.
+     - bench ``tests/status_order`` (``make check-status-order``), and its faults run on a copy of the RTL that releases the parser when the merge takes the request
+     - open
+   * - D2
+     - high
+     - With ``link_rx_tvalid`` held high, a ``rst_core_n`` assertion just after a ``clk_link`` edge lets three beats be transferred at the next three edges, and four when a synchronizer's first stage resolves late, against the 2 that the specification allowed. Each beat is lost with the FIFO's contents. ``link_tx`` offers followed the same path.
+     - A ``clk_link`` reset synchronizer of ``rst_core_n`` gates the next state of ``link_rx_tready`` and of a new ``link_tx`` offer, so both stop at the first ``clk_link`` edge after the assertion, or the second when the assertion falls within its setup time (plan, section 2.2, and interface specification, section 7). The port registers change only at clock edges.
+     - bench ``tests/reset_edge`` (``make check-reset-edge``), and its faults run on a copy of the RTL without the gate; the RTL assertions ``ready_low_in_core_reset`` and ``no_offer_in_core_reset`` in every bench run
+     - open
+   * - F1
+     - high
+     - A status record dropped at a full or flushing event FIFO is never written, so a parser that waits for the write would hold the inbound link until a core reset.
+     - The hold ends when the record is written or dropped (section 6.2), and only a written record clears the dropped count and the packet error.
+     - bench ``tests/status_order`` with the event FIFO full
+     - open: the bench case is not written
+   * - F2
+     - medium
+     - The dropped count and packet error are cleared when the requested record is written, so a link reset that flushes it before it is read loses both values and the answer.
+     - None in this repair: it is release 1.3's behaviour, and section 7 says that a link reset loses the records in both FIFOs. Listed as a limitation.
+     - none
+     - open: a limitation of the interface
+   * - F3
+     - medium
+     - The plan did not say which registers the new gate reaches. If it reached the record data or the FIFO read, flops settling apart after an assertion inside the setup window could offer a record twice or lose the closing record.
+     - The gate feeds only the D inputs of ``link_rx_tready`` and ``link_tx_tvalid``; data, FIFO read and line tracking do not depend on it, and the reset pins' 3 ns maximum delay bounds the path (plan, section 2.2). Section 7 says the event FIFO can be read until the flush reaches the link side.
+     - RTL assertions ``no_offer_in_core_reset`` and ``offer_held`` in every bench run, and the top's sign-off timing of the path
+     - open
+   * - F4
+     - medium
+     - Section 7 said that ``link_rx_tready`` is low while either FIFO side is in reset, but a beat is still taken at the first edge after a core reset assertion.
+     - Section 7 gives the rule from the first edge after the assertion, and says that the link side, which is not in reset, takes such beats and the flush discards them.
+     - bench ``tests/reset_edge``
+     - open
+   * - F5
+     - medium
+     - Section 7 did not say whether beats taken after the assertion count for the inbound side's packet state, which decides the discard after the flush.
+     - Section 7 says that they count.
+     - bench ``tests/reset_edge``
+     - open: the bench case is not written
+   * - F6
+     - medium
+     - Section 6.2 said that a record shows the effect of every earlier packet, but its enabled field follows an enable write only at a sample boundary.
+     - Section 6.2 limits the rule to register writes and sticky-bit clears, and says that the enabled field is the applied enable.
+     - none: a statement of the specification
+     - closed: by the specification's text
+   * - F7
+     - low
+     - Nothing said that a beat taken after the assertion and still in the port register is discarded.
+     - Section 7 says that every beat taken before the flush completes is discarded.
+     - bench ``tests/reset_edge``
+     - open
+   * - F8
+     - low
+     - Section 7 gave the window as a setup time, which a bench at the pin cannot measure, and read as if no record could ever be offered again; the plan said the new synchronizer releases long before the flush, without a bound.
+     - Section 7 gives a 3 ns window at the pin and holds the ports until the flush completes; the plan says that a port opens when both the synchronizer and the flush have released.
+     - none: a statement of the specification
+     - closed: by the specification's text
+   * - F9
+     - low
+     - Section 9 did not list the packet error and the dropped count, and section 3.1 did not name the status hold among the causes of a late write and of ``link_rx_tready`` falling.
+     - Section 9 lists both as unable to meet, with the reason, and section 3.1 names the status hold. The service rate of back-to-back requests is not given.
+     - none: a statement of the specification
+     - closed: by the specification's text, except the service rate

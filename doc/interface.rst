@@ -102,11 +102,13 @@ bit. A data beat whose address is not in the map of section 3.2 is dropped
 and sets the packet-error bit; the rest of the packet is still written.
 
 Writes take effect in packet order, each within 64 ``clk_core`` cycles of its
-beat's transfer on ``link_rx`` unless the parser holds it (section 3.4) or
-the inbound FIFO holds older beats. The inbound link can take one beat every
+beat's transfer on ``link_rx`` unless the parser holds it (section 3.4), a
+status request ahead of it waits for its record (section 6.2), or the
+inbound FIFO holds older beats. The inbound link can take one beat every
 ``clk_link`` cycle. ``link_rx_tready`` falls while the 16-entry inbound FIFO
-is full, which happens when the parser holds a channel write (section 3.4) or
-when beats arrive faster than the core side takes them.
+is full, which happens when the parser holds a channel write (section 3.4)
+or a status request, or when beats arrive faster than the core side takes
+them.
 
 3.2 Address map
 ---------------
@@ -434,8 +436,11 @@ built on the link side and carries only type, last, cause and zeros.
 A requested status record is written after the records of the line being
 written, if any, and before those of the next. A cause-2 record follows the
 records of its line. A status request holds the packets behind it until its
-record is written to the event FIFO, so the record shows the effect of every
-earlier packet and of no later one. A
+record is written to the event FIFO or dropped there (section 6.3), so no
+packet behind the request changes the record, and the record shows every
+earlier register write and sticky-bit clear. Its enabled field is the
+applied enable, which follows an enable write at a sample boundary
+(section 4.5). A
 request taken before a link reset is answered after it, unless its record is
 offered while the event FIFO flushes; the record is then dropped and counted
 like any other.
@@ -488,19 +493,25 @@ rst_link_n     All link state returns to reset values; ``link_tx_tvalid`` falls.
                header.
 =============  ============================================================================
 
-While either side of a FIFO is in reset or its flush is not yet complete,
-``link_rx_tready`` is low, no new record is offered on ``link_tx``, and
-nothing is read from the FIFO. An empty FIFO delivers nothing across a reset.
+While a FIFO side is in reset, or a flush has reached it and is not yet
+complete, ``link_rx_tready`` is low, no new record is offered on
+``link_tx``, and nothing is read from the FIFO. An empty FIFO delivers
+nothing across a reset.
+
 A ``rst_core_n`` assertion reaches the link ports' registers through a
-``clk_link`` reset synchronizer, ahead of the flush. ``link_rx_tready`` is low
-and no new record is offered on ``link_tx`` from the first ``clk_link`` edge
-after the assertion, or from the second when the assertion falls within that
-edge's setup time. So at most 2 beats are taken after the assertion, and only
-1 unless it falls within the first edge's setup time. They are lost with the
-FIFO's contents. A new record can be offered after the assertion only at the
-first edge and only when the assertion falls within its setup time. An
-offered record stays offered until it is taken, and records read from the
-event FIFO but not offered are lost with its contents.
+``clk_link`` reset synchronizer, ahead of the flush. From the first
+``clk_link`` edge after the assertion until the flush completes,
+``link_rx_tready`` is low and no new record is offered on ``link_tx``. An
+assertion less than 3 ns before that edge can leave this to the next edge.
+So at most 2 beats are taken after the assertion, and only 1 when it comes
+3 ns or more before the first edge. The link side, which is not in reset,
+takes them, and they are discarded with the flush like every beat taken
+before it completes. The inbound side's packet state, which decides the
+discard after the flush, counts them. A new record is offered after the
+assertion only at the first edge, and only when the assertion comes less
+than 3 ns before it. An offered record stays offered until it is taken.
+Until the flush reaches the link side, records can still be read from the
+event FIFO, and those not offered are lost with its contents.
 
 
 8. Channel partition ports
@@ -575,6 +586,10 @@ event FIFO full                            the record is dropped and counted (se
 event FIFO empty                           ``link_tx_tvalid`` stays low
 inbound FIFO full                          ``link_rx_tready`` is low
 status request and a line's records        section 6.1
+packet-error set and clear                 cannot meet: the parser takes no beat while a
+                                           request waits for its record (section 6.2)
+dropped count increment and clear          cannot meet: one record a cycle is written or
+                                           dropped
 two channels' result beats in one cycle    both are merged in order-free fashion; the record
                                            does not depend on arrival order
 a reset of one domain during a transfer    section 7

@@ -87,6 +87,25 @@ synchronizers have one stage more than the flush request's, and the arriving
 request blocks reads at once, so a pointer that jumps to zero in a reset can
 never be seen before the flush.
 
+The flush reaches the link side two or three edges after a core reset, and
+``link_rx_tready`` is a port register, so the link ports need a faster path.
+A third reset synchronizer, clocked by ``clk_link``, takes ``rst_core_n``,
+and its output gates the D inputs of ``link_rx_tready`` and
+``link_tx_tvalid`` alone. The record data, the FIFO read and the tracking of
+the open line do not depend on it, so a register that settles either way
+leaves a whole record offered or none. Its assertion is asynchronous, so both registers drop at the
+first ``clk_link`` edge after the pin falls. They still change only at clock
+edges, so the host and the block never disagree about a transfer, which an
+asynchronous clear of the port registers could not promise. An assertion
+inside that edge's setup window can leave either register metastable for a
+moment. It settles long before the host samples it at the next edge, since
+the 4.5 ns output budget leaves about 5 ns, and both registers are low from
+that edge. A port opens when both this synchronizer and the flush have
+released, and the flush, which needs the core side out of reset and a full
+handshake, releases last. The reset pins' 3 ns maximum delay holds the path
+from ``rst_core_n`` to the two registers, which bounds the window in which an
+assertion is left to the next edge.
+
 The minimum reset length is derived below from the longest chain that a reset
 must clear while it is held.
 

@@ -64,7 +64,7 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 scheme = "reset"
 from   = ["rst_core_n", "rst_link_n"]
 modes  = ["func"]
-reason = "each pin is asserted asynchronously and released by a two-flop synchronizer in its own domain"
+reason = "each pin is asserted asynchronously and released by a two-flop synchronizer in its own domain; rst_core_n has a second one in the clk_link domain for the link port registers"
 
 # The shift constraints hold both resets inactive by case analysis, so in
 # shift no reset crossing is left to list.
