@@ -173,13 +173,16 @@ that power. The drop map of the hand-off set is shown below.
 5. Clocks
 =========
 
-``clk_core`` runs at 133 MHz (7.518 ns) and ``clk_link`` at 100 MHz
-(10.0 ns). Their pins stand side by side on the north edge. The two clocks
-are asynchronous in every mode. Every crossing between them is a Gray
-pointer, a flush request or acknowledge through a synchronizer, or flop FIFO
-data that is read only after its pointer has passed a synchronizer. The
-chip needs no phase or frequency relation between them, and its own timing
-must treat them as asynchronous.
+``clk_core`` runs at 133 MHz (7.518 ns). ``clk_link`` may run at any
+frequency above half of the ``clk_core`` frequency (66.5 MHz) up to 100 MHz
+(10.0 ns), with no phase relation. The two clock pins stand side by side on
+the north edge. The clocks are asynchronous in every mode. Every crossing
+between them is a Gray pointer, a flush request or acknowledge through a
+synchronizer, or flop FIFO data that is read only after its pointer has
+passed a synchronizer. The lower bound on ``clk_link`` comes from the
+crossing FIFOs' pointer checks, which expect a synchronized pointer to move
+at most two entries between two edges of its reading clock. The chip's own
+timing must treat the clocks as asynchronous.
 
 The insertion delays below run from the clock pin to the register and SRAM
 clock pins of the whole block, partitions included, in the flat sessions of
@@ -259,8 +262,10 @@ Reset             Minimum low          Clears                                   
 ================  ===================  ==========================================  =====================================
 
 After the later release ``link_rx_tready`` rises within 24 ``clk_link``
-cycles, when the core side can take beats. The first count beat taken is
-the first after the core reset's synchronizer releases.
+cycles, when the core side can take beats. The core reset's synchronizer
+releases at the second ``clk_core`` edge after ``rst_core_n`` rises, or the
+third when its first flop resolves late. A count beat on ``cnt<k>_tvalid``
+before that edge is discarded, and every later beat is taken.
 
 
 8. Scan

@@ -22,7 +22,7 @@ are sampled or driven by flip-flops at the boundary.
 Port                   Dir    Width  Clock      Function
 =====================  =====  =====  =========  =============================================
 ``clk_core``           in     1                 core clock, 133 MHz (7.518 ns)
-``clk_link``           in     1                 link clock, 100 MHz, asynchronous to core
+``clk_link``           in     1                 link clock, asynchronous to core
 ``rst_core_n``         in     1      async      core-domain reset, active low
 ``rst_link_n``         in     1      async      link-domain reset, active low
 ``cnt<k>_tvalid``      in     1      clk_core   count beat valid, channel k = 0 to 3
@@ -42,6 +42,9 @@ Port                   Dir    Width  Clock      Function
 ``scan_in``            in     31     (shift)    scan chain inputs
 ``scan_out``           out    31     (shift)    scan chain outputs
 =====================  =====  =====  =========  =============================================
+
+``clk_link`` may run at any frequency above half of the ``clk_core``
+frequency (66.5 MHz) up to 100 MHz, with no phase relation to ``clk_core``.
 
 The count streams are valid-only: they have no ready, and a beat is taken in
 every cycle in which ``cnt<k>_tvalid`` is high. The links follow the
@@ -72,8 +75,11 @@ channel sets its sticky framing-error bit and the next beat is beat 0. The
 point between two samples is the sample boundary. A channel takes the
 boundary when it accepts the first beat of the next sample, so a tick or an
 enable change that arrives in idle cycles after a sample's last beat is
-applied at that first beat. A tick that reaches the channel in the same cycle
-as that beat waits for the following boundary.
+applied at that first beat. A tick whose ``tick_valid`` reaches the partition
+in the same cycle as that beat is on ``cnt<k>_tvalid``, or later, waits for
+the following boundary and is no overrun of a tick applied there. An enable
+change that reaches the partition's ``cfg_enable`` in that cycle is applied
+at that beat, a disable only under the conditions of section 3.4.
 
 
 3. Configuration packets
@@ -94,12 +100,14 @@ Bits       Header field
 =========  =====================================================
 
 A write packet carries data beats after its header. Data beat j is written to
-the start address plus j. A write header with ``tlast`` writes nothing. A
-status request asks for one status record (section 6.2); beats after its
-header up to ``tlast`` are ignored. A packet with any other opcode is
-discarded up to and including its ``tlast`` beat and sets the packet-error
-bit. A data beat whose address is not in the map of section 3.2 is dropped
-and sets the packet-error bit; the rest of the packet is still written.
+the start address plus j. The address counts modulo 2^16, so a packet that
+runs past 0xFFFF goes on at 0x0000. A write header with ``tlast`` writes
+nothing. A status request asks for one status record (section 6.2); beats
+after its header up to ``tlast`` are ignored. A packet with any other opcode
+is discarded up to and including its ``tlast`` beat and sets the
+packet-error bit. A data beat whose address is not in the map of section 3.2
+is dropped and sets the packet-error bit; the rest of the packet is still
+written.
 
 Writes take effect in packet order, each within 64 ``clk_core`` cycles of its
 beat's transfer on ``link_rx`` unless the parser holds it (section 3.4), a
@@ -181,7 +189,9 @@ pending and no line is being released, or after 1,024 cycles in which the
 channel takes no count beat, whichever comes first. The idle cycles are
 counted from the last count beat, also when the disable arrives later. A pending tick is then
 dropped without a line. A disable can thus be applied, and held writes
-released, even when the counter array has stopped in mid-sample.
+released, even when the counter array has stopped in mid-sample. Setting
+the enable bit again before the disable is applied cancels it, and no fill
+starts.
 
 
 4. Channel function
@@ -217,7 +227,9 @@ sets the overrun bit; it is answered by no line. A tick that arrives while
 the enable bit is clear is ignored. A tick already pending when the enable
 bit is cleared stays pending and is applied at the next boundary, since a
 disable is applied only at a boundary with no tick pending; only the idle
-timeout of section 3.4 drops it.
+timeout of section 3.4 drops it. In a channel whose enable is not applied, a
+pending tick stays pending, through the idle timeout too, and is applied at
+the boundary where the enable is next applied, as the first line of the fill.
 
 A release covers eight accumulator words. Each word is released and cleared
 when stage 0 of its column group is next accumulated, even if a framing error
@@ -430,8 +442,12 @@ Bits    Field              Contents
 ======  =================  ====================================================
 
 The dropped count and the packet-error bit are cleared when a requested
-status record (cause 1) is written to the event FIFO. A cause-3 record is
-built on the link side and carries only type, last, cause and zeros.
+status record (cause 1) is written to the event FIFO. A record of cause 1
+or 2 is built in the merge 3 cycles before it is written to the event FIFO.
+It shows the partitions' ``sts_*`` outputs of the cycle after its build and
+the line number of the newest tick that has left the generator by the second
+cycle after it. A cause-3 record is built on the link side and carries only
+type, last, cause and zeros.
 
 A requested status record is written after the records of the line being
 written, if any, and before those of the next. A cause-2 record follows the
@@ -448,11 +464,12 @@ like any other.
 6.3 Event FIFO
 --------------
 
-The event FIFO holds 256 records. A record whose last bit is clear is stored
-only while at least two entries are free, and any record only while at least
-one is free; otherwise it is dropped and counted. So once a record of a line
-is stored, the line's last record is stored too, and every packet ends with
-``tlast``.
+The event FIFO holds 256 records. Beyond them, the link side holds up to
+three records that it has read: the offered one and two behind it. A record
+whose last bit is clear is stored only while at least two entries are free,
+and any record only while at least one is free; otherwise it is dropped and
+counted. So once a record of a line is stored, the line's last record is
+stored too, and every packet ends with ``tlast``.
 
 
 7. Resets
@@ -468,8 +485,12 @@ Requirement             Value
 minimum reset low time  16 ``clk_link`` cycles (160 ns), either reset
 ``link_rx_tready`` up   within 24 ``clk_link`` cycles after the later
                         reset release, when the core side can take beats
-first count beat taken  the first beat after the core reset's synchronizer
-                        releases; a beat before that is discarded
+first count beat taken  the core reset's synchronizer releases at the
+                        second ``clk_core`` edge after ``rst_core_n``
+                        rises, or the third when its first flop resolves
+                        late. A count beat on ``cnt<k>_tvalid`` before
+                        that edge is discarded, and every later beat is
+                        taken.
 ======================  ================================================
 
 A reset of one domain alone has these outcomes.
@@ -488,8 +509,9 @@ rst_core_n     All core state returns to reset values: channels disabled, sticky
                discards beats up to and including the next ``tlast`` if it was inside a
                packet.
 rst_link_n     All link state returns to reset values; ``link_tx_tvalid`` falls. Records
-               and configuration words in both FIFOs are lost. Core registers are kept;
-               the parser restarts at a header, and the next inbound beat is taken as a
+               and configuration words in both FIFOs are lost. A write that the parser
+               holds (section 3.4) is lost with them. Core registers are kept; the
+               parser restarts at a header, and the next inbound beat is taken as a
                header.
 =============  ============================================================================
 
