@@ -265,7 +265,10 @@ After the later release ``link_rx_tready`` rises within 24 ``clk_link``
 cycles, when the core side can take beats. The core reset's synchronizer
 releases at the second ``clk_core`` edge after ``rst_core_n`` rises, or the
 third when its first flop resolves late. A count beat on ``cnt<k>_tvalid``
-before that edge is discarded, and every later beat is taken.
+before that edge is discarded, and every later beat is taken. A
+``rst_core_n`` assertion stops ``link_rx_tready`` and new ``link_tx`` offers
+at the first ``clk_link`` edge after it, or the next one when it comes less
+than 3 ns before that edge.
 
 
 8. Scan

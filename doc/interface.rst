@@ -482,7 +482,8 @@ synchronizers. Both clocks must run while either reset is asserted.
 ======================  ================================================
 Requirement             Value
 ======================  ================================================
-minimum reset low time  16 ``clk_link`` cycles (160 ns), either reset
+minimum reset low time  16 ``clk_link`` cycles (160 ns at 100 MHz),
+                        either reset
 ``link_rx_tready`` up   within 24 ``clk_link`` cycles after the later
                         reset release, when the core side can take beats
 first count beat taken  the core reset's synchronizer releases at the
