@@ -272,9 +272,9 @@ the run that decided it.
    * - R10
      - medium
      - Builds repeat only in a checkout at the same path.
-     - to be traced
+     - Placement gives one database from every checkout path of up to 15 characters and another from every longer one (run record "Build path dependence"). A trial fix that runs each stage in a 15-character working folder repeats P27 from a 41-character path, but is not in the tree, so a build that must repeat a release runs in a checkout path of at most 15 characters.
      - the partition through placement in checkouts at several paths
-     - open
+     - open: the fix is not in the tree
    * - D1
      - high
      - A status request (0x02000000 with ``tlast``) followed in the next ``clk_link`` cycle by an unknown opcode (0xFF000000 with ``tlast``) gives a record with packet error 1, and the next request's record 0. The parser took the next header one cycle after the merge took the request, while the packet error enters the record and is cleared three cycles later, at its write to the event FIFO.
