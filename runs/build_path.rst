@@ -59,6 +59,6 @@ Synthesis (Yosys) and the GDS stream (KLayout) do not run through the
 fixed environment, and their files were the same at every path tried.
 
 The trial fix is not in the tree. A build that must repeat a release runs
-in a checkout whose path has at most 15 characters. The partition built
-from commit 2c4dfa7 in ``/work/main`` (10 characters) gave P27's final
-database (4be67871) again.
+in a checkout whose path has at most 15 characters. Run P28, the partition
+built at commit ff0b04e in a checkout path of 10 characters, gave P27's
+final database (4be67871) again.
