@@ -73,7 +73,7 @@ COMMON := flow/scripts/common.tcl $(FIXED) $(CONFIG)@Design $(if $(ECO_BASE),flo
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: synth floorplan scan pdn place cts grt route eco final views layout-views sources signoff signoff-faults picture fourstate scan-shift check-burst check-burst-faults check-line-close check-line-close-faults ci ci-partition ci-top check-sdc check-faults check-targets check-targets-faults early early-synth clean FORCE
+.PHONY: synth floorplan scan pdn place cts grt route eco final views layout-views sources signoff signoff-faults picture fourstate scan-shift check-burst check-burst-faults check-line-close check-line-close-faults check-status-order check-status-order-faults check-reset-edge check-reset-edge-faults ci ci-partition ci-top check-sdc check-faults check-targets check-targets-faults early early-synth clean FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD_DIR)/1_synth.v
@@ -306,6 +306,22 @@ check-line-close:
 check-line-close-faults:
 	tests/line_close/run.sh --faults
 
+# The status record against the packets next to its request, and on a copy
+# of the RTL whose parser takes the next packet before the record is written.
+check-status-order:
+	tests/status_order/run.sh
+
+check-status-order-faults:
+	tests/status_order/run.sh --faults
+
+# The link ports at a core reset assertion, and on a copy of the RTL whose
+# port registers wait for the FIFO flush.
+check-reset-edge:
+	tests/reset_edge/run.sh
+
+check-reset-edge-faults:
+	tests/reset_edge/run.sh --faults
+
 # Sign-off's early run: constraints and taps of the placed database, or of
 # the synthesized netlist for a level that CI does not place.
 early: $(BUILD_DIR)/5_place.odb
@@ -341,6 +357,8 @@ signoff:
 signoff-faults:
 	$(MAKE) check-burst-faults
 	$(MAKE) check-line-close-faults
+	$(MAKE) check-status-order-faults
+	$(MAKE) check-reset-edge-faults
 	$(MAKE) LEVEL=pca_channel check-em-faults check-tm2-faults check-trunk-faults
 	$(MAKE) LEVEL=cunene_pca check-flat-timing-faults check-clock-tree-faults check-flat-ir-faults
 	$(MAKE) LEVEL=pca_channel check-handoff-faults
@@ -370,7 +388,8 @@ ci-top: ci-partition
 ci-eco-%: eco-sources
 	signoff run signoff/$*.toml --only lock,design,bench --out build/signoff/ci_$*
 
-ci: ci-function-cunene_pca ci-function-pca_channel ci-partition ci-top fourstate
+ci: ci-function-cunene_pca ci-function-pca_channel ci-partition ci-top fourstate \
+    check-status-order check-status-order-faults check-reset-edge check-reset-edge-faults
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -74,6 +74,8 @@ step flat_timing  make LEVEL=cunene_pca VIEW_SOURCE=6_final check-flat-timing
 step clock_tree   make LEVEL=cunene_pca VIEW_SOURCE=6_final check-clock-tree
 step fourstate    make fourstate
 step line_close   make check-line-close
+step status_order make check-status-order
+step reset_edge   make check-reset-edge
 
 mv "$summary.partial" "$summary"
 echo "summary in $summary"
