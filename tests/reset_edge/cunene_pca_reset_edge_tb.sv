@@ -22,6 +22,7 @@ module cunene_pca_reset_edge_tb;
   localparam int  FILL_RECORDS   = 24;
   localparam int  TAKEN_BEFORE   = 6;
   localparam int  QUIET_CYCLES   = 40;
+  localparam int  PACKET_BEATS   = 8;
 
   // Assertion times after a clk_link rising edge. The bench expects exactly
   // 1 beat and 1 record taken after the assertion at every offset, not the
@@ -268,6 +269,9 @@ module cunene_pca_reset_edge_tb;
   logic [63:0] offered_at_assertion;
   bit          tx_valid_before;
   bit          tx_ready_before;
+  bit          rx_taken_now;
+  logic [31:0] rx_taken_data;
+  logic [31:0] first_after_data;
 
   always @(posedge clk_link) begin
     bit rx_transfer;
@@ -279,10 +283,13 @@ module cunene_pca_reset_edge_tb;
     new_offer   = link_tx_tvalid && (!tx_valid_before || tx_ready_before);
     if (rx_transfer) rx_beats++;
     if (tx_transfer) tx_taken++;
+    rx_taken_now = rx_transfer;
+    if (rx_transfer) rx_taken_data = link_rx_tdata;
 
     if (watching) begin
       edge_index++;
       if (rx_transfer) rx_taken_after++;
+      if (rx_transfer && rx_taken_after == 1) first_after_data = link_rx_tdata;
       if (tx_transfer) tx_taken_after++;
       if (tx_transfer && trace) $display("trace edge %0d after the assertion takes %h", edge_index, link_tx_tdata);
 
@@ -482,6 +489,95 @@ module cunene_pca_reset_edge_tb;
   endtask
 
   // ----------------------------------------------------------------------------
+  // Packet state at the assertion
+  // ----------------------------------------------------------------------------
+
+  task automatic wait_record(output bit found, output logic [63:0] r);
+    int guard;
+    guard = 0;
+    while (records.size() == 0 && guard < RECORD_TIMEOUT) begin
+      @(posedge clk_link);
+      guard++;
+    end
+    found = (records.size() > 0);
+    if (found) r = records.pop_front();
+  endtask
+
+  // A write packet P ends with tlast at the last edge ahead of the assertion.
+  // With cut, the header of a write Q to CHAN_ENABLE and TICK_SCALE is the
+  // beat taken at the first edge after it, and Q's two data beats, offered
+  // again after the flush, must be discarded up to and including Q's tlast.
+  // Request R behind Q is then answered without packet error. Without cut,
+  // P's tlast is the beat taken at the first edge, nothing is discarded, and
+  // request Q behind P is answered. Data beats carry opcode 0xA5, so a data
+  // beat taken as a header sets the packet error.
+  task automatic packet_trial(bit cut, real offset);
+    logic [31:0] data [$];
+    logic [31:0] write_data [$];
+    logic [31:0] trigger;
+    logic [31:0] first;
+    logic [63:0] r;
+    string       name;
+    int          guard;
+    bit          found;
+
+    name = cut ? "next header at the first edge" : "tlast at the first edge";
+    name = {name, $sformatf(", core reset %.3f ns after an edge", offset)};
+    records.delete();
+
+    for (int z = 0; z < PACKET_BEATS; z++) data.push_back({8'hA5, 8'(z), 16'h0202});
+    send(32'h0100_0180, data);
+    if (cut) begin
+      write_data.push_back({8'hA5, 8'h00, 16'h0000});
+      write_data.push_back({8'hA5, 8'h01, 16'h0100});
+      send(32'h0100_0000, write_data);
+      trigger = data[PACKET_BEATS - 1];
+      first   = 32'h0100_0000;
+    end else begin
+      trigger = data[PACKET_BEATS - 2];
+      first   = data[PACKET_BEATS - 1];
+    end
+    status_request();
+
+    // beat taken at this edge and beat offered for the next one
+    guard = 0;
+    forever begin
+      @(posedge clk_link);
+      #(offset);
+      if (rx_taken_now && rx_taken_data == trigger && link_rx_tvalid && link_rx_tready
+          && link_rx_tdata == first) break;
+      guard++;
+      if (guard > 1000) fail($sformatf("%s: the packets did not line up at the assertion", name));
+    end
+    assert_core_reset(0);
+    #(RESET_NS);
+    release_resets();
+    if (rx_taken_after != TAKEN_AFTER)
+      miss($sformatf("link ports differ from section 7: %s, %0d beats taken after the assertion, expected %0d",
+                     name, rx_taken_after, TAKEN_AFTER));
+    else if (first_after_data != first)
+      fail($sformatf("%s: beat %h taken at the first edge, %h was offered", name, first_after_data, first));
+    ready_after_release(name);
+    watching = 0;
+
+    wait_record(found, r);
+    cases++;
+    if (found)
+      $display("case %s: %0d beats taken after the assertion, record %h (cause %0d, packet error %0d)",
+               name, rx_taken_after, r, r[39:36], r[7]);
+    else
+      $display("case %s: %0d beats taken after the assertion, no record", name, rx_taken_after);
+
+    if (!found)
+      miss($sformatf("link ports differ from section 7: %s, the request behind %s was not answered",
+                     name, cut ? "the cut packet" : "the ended packet"));
+    else if (r[39:36] != CAUSE_REQUESTED[3:0] || r[7])
+      miss($sformatf("link ports differ from section 7: %s, record %h is not a requested record without packet error",
+                     name, r));
+    answered(name);
+  endtask
+
+  // ----------------------------------------------------------------------------
   // Start
   // ----------------------------------------------------------------------------
 
@@ -516,6 +612,8 @@ module cunene_pca_reset_edge_tb;
     foreach (OFFSETS[i]) tx_trial(OFFSETS[i], 0, 0);
     tx_trial(5.0, 1, 0);
     tx_trial(5.0, 0, 1);
+    packet_trial(1, 5.0);
+    packet_trial(0, 1.0);
 
     $display("summary reset_edge: %0d cases, %0d misses, link phase %.3f ns, %0d link cycles",
              cases, misses, link_phase_ns, link_cyc);

@@ -147,7 +147,7 @@ make -s -C "$work/obj" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
 # Runs
 # ----------------------------------------------------------------------------
 # A run passes when its last line ahead of the simulator's own report is
-# BENCH PASS, with no BENCH FAIL, error or failed assertion, ten cases,
+# BENCH PASS, with no BENCH FAIL, error or failed assertion, twelve cases,
 # and the simulator ends with status 0. The design's own assertions stay
 # on, and the error limit lets a run go on past a failed one, so that the
 # bench still reports its own checks.
@@ -162,7 +162,7 @@ for variant in "${variants[@]}"; do
   last=$(grep -v '^- \|^$' "$log" | tail -1 || true)
   errors=$(grep -c '^BENCH FAIL\|%Error\|%Fatal\|Assertion failed' "$log" || true)
   cases=$(grep -c '^case ' "$log" || true)
-  if [[ $status -eq 0 && "$last" == "BENCH PASS" && $errors -eq 0 && $cases -eq 10 ]]; then
+  if [[ $status -eq 0 && "$last" == "BENCH PASS" && $errors -eq 0 && $cases -eq 12 ]]; then
     verdict=PASS
   else
     verdict=FAIL

@@ -18,8 +18,17 @@ module cunene_pca_status_order_tb;
   localparam int  SECOND_REQUEST = 200;
   localparam int  RECORD_TIMEOUT = 2000;
 
+  // event FIFO and the records that the link side holds beyond it
+  localparam int  FIFO_RECORDS   = 256;
+  localparam int  LINK_RECORDS   = 3;
+  localparam int  FILL_REQUESTS  = FIFO_RECORDS + LINK_RECORDS + 3;
+  localparam int  SCALE_WRITES   = 24;
+  localparam int  FILL_TIMEOUT   = 20000;
+  localparam int  QUIET_CYCLES   = 50;
+
   // record fields of interface specification, section 6.2
   localparam int  PACKET_ERROR_BIT = 7;
+  localparam int  DROPPED_LOW      = 8;
   localparam int  CAUSE_REQUESTED  = 1;
 
   // packets placed next to a request
@@ -230,6 +239,7 @@ module cunene_pca_status_order_tb;
   // Event link monitor
   // ----------------------------------------------------------------------------
 
+  bit          tx_ready;
   logic [63:0] records [$];
 
   always @(posedge clk_link or negedge rst_link_n) begin
@@ -245,7 +255,7 @@ module cunene_pca_status_order_tb;
         if (trace) $display("trace link %0d record %h", link_cyc, r);
         records.push_back(r);
       end
-      link_tx_tready <= 1'b1;
+      link_tx_tready <= tx_ready;
     end
   end
 
@@ -413,6 +423,109 @@ module cunene_pca_status_order_tb;
   endtask
 
   // ----------------------------------------------------------------------------
+  // Request at a full event FIFO
+  // ----------------------------------------------------------------------------
+
+  function automatic int dropped_count(logic [63:0] r);
+    return int'(r[DROPPED_LOW +: 8]);
+  endfunction
+
+  // Requests answered while link_tx_tready is low fill the event FIFO and the
+  // link side, and three more are dropped so that the FIFO is surely full.
+  // An unknown opcode then sets the packet error, and a request meets the
+  // full FIFO with a STATUS_CLEAR write and a second request behind it. Both
+  // requests' records are dropped, so neither clears the packet error or the
+  // dropped count, and the STATUS_CLEAR still clears the configuration error
+  // that a GAIN write set before the fill. The TICK_SCALE writes behind them
+  // are more beats than the inbound FIFO holds, so they are all taken only
+  // if the parser moves on while the FIFO is still full.
+  task automatic full_fifo_trial();
+    logic [63:0] last_stored;
+    logic [63:0] answer;
+    logic [63:0] next;
+    int          stored;
+    int          want_dropped;
+    int          guard;
+    int          quiet;
+    string       name;
+
+    name = "request, STATUS_CLEAR write and request at a full event FIFO";
+
+    // configuration error of channel 0 set, packet error cleared
+    packet(GAIN_WRITE);
+    rx_drain();
+    core_cycles(20);
+    status_request();
+    next_record(answer);
+    if (!answer[16] || answer[PACKET_ERROR_BIT] || dropped_count(answer) != 0)
+      fail($sformatf("record %h does not show the starting bits (configuration error 1, packet error 0, none dropped)",
+                     answer));
+    core_cycles(40);
+
+    // fill, then the packets that meet the full FIFO
+    tx_ready = 0;
+    repeat (4) @(posedge clk_link);
+    for (int i = 0; i < FILL_REQUESTS; i++) status_request();
+    packet(BAD_OPCODE);
+    status_request();
+    packet(STATUS_CLEAR);
+    status_request();
+    for (int i = 0; i < SCALE_WRITES; i++) write1(16'h0001, 32'h0000_0100);
+
+    guard = 0;
+    while ((rx_q.size() > 0 || link_rx_tvalid) && guard < FILL_TIMEOUT) begin
+      @(posedge clk_link);
+      guard++;
+    end
+    if (guard >= FILL_TIMEOUT)
+      miss($sformatf("record differs from section 6.2: %s, the parser stalled with %0d beats still to send",
+                     name, rx_q.size() + link_rx_tvalid));
+    core_cycles(100);
+    if (records.size() != 0) fail("records were taken while link_tx_tready was low");
+
+    // drain
+    tx_ready = 1;
+    quiet    = 0;
+    while (quiet < QUIET_CYCLES) begin
+      int count;
+      count = records.size();
+      @(posedge clk_link);
+      quiet = (records.size() == count) ? quiet + 1 : 0;
+    end
+    stored = records.size();
+    if (stored < FIFO_RECORDS || stored > FIFO_RECORDS + LINK_RECORDS)
+      miss($sformatf("event FIFO differs from section 6.3: %s, %0d records stored with link_tx_tready low",
+                     name, stored));
+    if (stored == 0) fail("no record was stored with link_tx_tready low");
+    last_stored = records[stored - 1];
+    records.delete();
+    if (!last_stored[16] || last_stored[PACKET_ERROR_BIT] || dropped_count(last_stored) != 0)
+      miss($sformatf("record differs from section 6.2: %s, last stored record %h shows a later packet",
+                     name, last_stored));
+
+    // answers after the drain
+    want_dropped = FILL_REQUESTS - stored + 2;
+    status_request();
+    next_record(answer);
+    status_request();
+    next_record(next);
+    cases++;
+
+    $display("case %s: %0d records stored, last %h, answer %h (dropped %0d, packet error %0d, configuration error %0d), next %h",
+             name, stored, last_stored, answer, dropped_count(answer), answer[PACKET_ERROR_BIT], answer[16], next);
+    if (dropped_count(answer) != want_dropped)
+      miss($sformatf("record differs from section 6.2: %s, the answer after the drain counts %0d dropped, expected %0d",
+                     name, dropped_count(answer), want_dropped));
+    if (!answer[PACKET_ERROR_BIT])
+      miss($sformatf("record differs from section 6.2: %s, the answer after the drain shows no packet error", name));
+    if (answer[16])
+      miss($sformatf("record differs from section 6.2: %s, the STATUS_CLEAR write behind the request did not take effect",
+                     name));
+    if (dropped_count(next) != 0 || next[PACKET_ERROR_BIT])
+      miss($sformatf("record differs from section 6.2: %s, the next record %h was not cleared by the answer", name, next));
+  endtask
+
+  // ----------------------------------------------------------------------------
   // Start
   // ----------------------------------------------------------------------------
 
@@ -426,6 +539,7 @@ module cunene_pca_status_order_tb;
 
     rst_core_n = 1;
     rst_link_n = 1;
+    tx_ready   = 1;
     cyc        = 0;
     link_cyc   = 0;
     misses     = 0;
@@ -445,6 +559,7 @@ module cunene_pca_status_order_tb;
       trial(STATUS_CLEAR, ahead);
       trial(GAIN_WRITE, ahead);
     end
+    full_fifo_trial();
 
     $display("summary status_order: %0d cases, %0d misses, link phase %.3f ns, %0d core cycles",
              cases, misses, link_phase_ns, cyc);

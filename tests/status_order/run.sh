@@ -144,7 +144,7 @@ make -s -C "$work/obj" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
 # Runs
 # ----------------------------------------------------------------------------
 # A run passes when its last line ahead of the simulator's own report is
-# BENCH PASS, with no BENCH FAIL, error or failed assertion, eight cases,
+# BENCH PASS, with no BENCH FAIL, error or failed assertion, nine cases,
 # and the simulator ends with status 0.
 failed=0
 for variant in "${variants[@]}"; do
@@ -157,7 +157,7 @@ for variant in "${variants[@]}"; do
   last=$(grep -v '^- \|^$' "$log" | tail -1 || true)
   errors=$(grep -c '^BENCH FAIL\|%Error\|%Fatal\|Assertion failed' "$log" || true)
   cases=$(grep -c '^case ' "$log" || true)
-  if [[ $status -eq 0 && "$last" == "BENCH PASS" && $errors -eq 0 && $cases -eq 8 ]]; then
+  if [[ $status -eq 0 && "$last" == "BENCH PASS" && $errors -eq 0 && $cases -eq 9 ]]; then
     verdict=PASS
   else
     verdict=FAIL
