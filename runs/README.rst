@@ -76,6 +76,8 @@ P26    9fbbd85     pca_channel  ECO        +0.399    0.000      +0.036    0     
 T36    9fbbd85     cunene_pca   ECO        n/r       n/r        n/r       n/r       n/r    3,670.08 x 1,799.28     release_1_3
 P27    9fbbd85     pca_channel  ECO        +0.399    0.000      +0.036    0         0      880.32 x 1,205.82       release_1_3
 T37    9fbbd85     cunene_pca   ECO        +1.229    0.000      +0.075    0         0      3,670.08 x 1,799.28     release_1_3
+P28    ff0b04e     pca_channel  ECO        +0.399    0.000      +0.036    0         0      880.32 x 1,205.82       release_1_4_trial
+T38    2c4dfa7     cunene_pca   ECO        +1.218    0.000      +0.072    0         0      3,670.08 x 1,799.28     release_1_4_trial
 =====  ==========  ===========  =========  ========  =========  ========  ========  =====  ======================  ========================
 
 T1 ran on an earlier partition abstract of 790.08 x 1,213.38 um and T2 on the
@@ -207,11 +209,19 @@ machine, with an empty build folder, which passed every step, 24 of 24
 SIGNOFF PASS at both levels with the lock check run. P27 gives P25's
 figures and T37 gives T35's.
 
+P28 is the partition of release 1.3 built again at commit ff0b04e in a
+working checkout with a 10-character path, and is P27 byte for byte. T38
+is the trial top of release 1.4 on it, built from the RTL of commit
+2c4dfa7, which repairs the status hold and gates the link ports at a core
+reset. Their figures are the sign-off command's. P28 gave SIGNOFF PASS,
+and T38 failed only its record check before its figures were recorded
+(run record "Release 1.4, trial build").
+
 The RTL of release 1.1 is frozen at commit 9b15f62, after the result-queue
 fix and the thirteen top core chains; every run from P11 and T6 to T20 is
 built on it. The RTL of release 1.2 is frozen at commit 191975f, and T31
-and T32 are built on it, as is every later run, since release 1.3
-changes only the flow. The bench runs are recorded in ``bench_first_pass`` and ``bench_mutants``.
+and T32 are built on it, as is every later run up to T37, since release
+1.3 changes only the flow. T38 is built on the RTL of commit 2c4dfa7. The bench runs are recorded in ``bench_first_pass`` and ``bench_mutants``.
 
 The test command was run from a clean clone of commit a32d043 with an empty
 environment (``env -i`` with only ``PATH``): ``.ci/run`` passed in 6 min 42 s
@@ -225,7 +235,9 @@ the machine. With coverage added at both levels it passed from commits
 from cf8a88a in 7 min 34 s and 83973c1 in 7 min 17 s, and for release 1.1
 from e225712 in 6 min 59 s and 5843055 in 5 min 55 s, and for release 1.3
 from a9fab05 in 9 min 39 s, with an empty home folder, while the release
-runs of T37 shared the machine, and from c15affc in 8 min 16 s. A first attempt at commit 46c8914 was
+runs of T37 shared the machine, and from c15affc in 8 min 16 s. For
+release 1.4's candidate RTL it passed from 1162449 in 11 min 24 s, while
+T38's clock ECO rounds shared the machine. A first attempt at commit 46c8914 was
 stopped after 38 minutes, because it and four sign-off runs had
 filled the machine's memory (run record "Release 1.3", section 4). It ran the lock, design, bench and mutant checks of both
 levels, both levels through placement with every flow check, the target
