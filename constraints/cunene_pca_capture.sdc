@@ -127,6 +127,12 @@ set_output_delay {*}$link_outside -min 0.0 $link_scan_out
 set_input_delay  {*}$link_outside -clock_fall -max 4.5 [get_ports rst_link_n]
 set_input_delay  {*}$link_outside -clock_fall -min 0.0 [get_ports rst_link_n]
 
+# The core reset pin also resets the link ports' own synchronizer of it, so
+# it is timed against clk_link as well, and moves only while both clocks are
+# low.
+set_input_delay  {*}$link_outside -clock_fall -max 4.5 -add_delay [get_ports rst_core_n]
+set_input_delay  {*}$link_outside -clock_fall -min 0.0 -add_delay [get_ports rst_core_n]
+
 # ----------------------------------------------------------------------------
 # Crossings between clk_core and clk_link
 # ----------------------------------------------------------------------------
