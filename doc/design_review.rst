@@ -280,19 +280,19 @@ the run that decided it.
      - A status request (0x02000000 with ``tlast``) followed in the next ``clk_link`` cycle by an unknown opcode (0xFF000000 with ``tlast``) gives a record with packet error 1, and the next request's record 0. The parser took the next header one cycle after the merge took the request, while the packet error enters the record and is cleared three cycles later, at its write to the event FIFO.
      - The parser holds the packets behind a request until its record is written to the event FIFO (interface specification, section 6.2), so no packet behind the request changes any status field before the write, and an error that arrives before the write is still reported.
      - bench ``tests/status_order`` (``make check-status-order``), and its faults run on a copy of the RTL that releases the parser when the merge takes the request
-     - open
+     - closed: ``make check-status-order`` passes on the repair and fails on release 1.3's RTL and in its faults run, and T38 passes the sign-off command's checks but the record, which was then renewed (run record "Release 1.4, trial build")
    * - D2
      - high
      - With ``link_rx_tvalid`` held high, a ``rst_core_n`` assertion just after a ``clk_link`` edge lets three beats be transferred at the next three edges, and four when a synchronizer's first stage resolves late, against the 2 that the specification allowed. Each beat is lost with the FIFO's contents. ``link_tx`` offers followed the same path.
      - A ``clk_link`` reset synchronizer of ``rst_core_n`` gates the next state of ``link_rx_tready`` and of a new ``link_tx`` offer, so both stop at the first ``clk_link`` edge after the assertion, or the second when the assertion falls within its setup time (plan, section 2.2, and interface specification, section 7). The port registers change only at clock edges.
      - bench ``tests/reset_edge`` (``make check-reset-edge``), and its faults run on a copy of the RTL without the gate; the RTL assertions ``ready_low_in_core_reset`` and ``no_offer_in_core_reset`` in every bench run
-     - open
+     - closed: ``make check-reset-edge`` passes on the repair and fails on release 1.3's RTL and in its faults run, and both assertions hold in every bench run of T38's sign-off (run record "Release 1.4, trial build")
    * - F1
      - high
      - A status record dropped at a full or flushing event FIFO is never written, so a parser that waits for the write would hold the inbound link until a core reset.
      - The hold ends when the record is written or dropped (section 6.2), and only a written record clears the dropped count and the packet error.
      - bench ``tests/status_order`` with the event FIFO full
-     - open: the bench case is not written
+     - closed: the full-FIFO case of ``tests/status_order`` passes, and fails on a copy that waits for a stored record
    * - F2
      - medium
      - The dropped count and packet error are cleared when the requested record is written, so a link reset that flushes it before it is read loses both values and the answer.
@@ -304,19 +304,19 @@ the run that decided it.
      - The plan did not say which registers the new gate reaches. If it reached the record data or the FIFO read, flops settling apart after an assertion inside the setup window could offer a record twice or lose the closing record.
      - The gate feeds only the D inputs of ``link_rx_tready`` and ``link_tx_tvalid``; data, FIFO read and line tracking do not depend on it, and the reset pins' 3 ns maximum delay bounds the path (plan, section 2.2). Section 7 says the event FIFO can be read until the flush reaches the link side.
      - RTL assertions ``no_offer_in_core_reset`` and ``offer_held`` in every bench run, and the top's sign-off timing of the path
-     - open
+     - closed: the assertions hold in every bench run, and T38's sign-off timing holds the path under the 3 ns bound
    * - F4
      - medium
      - Section 7 said that ``link_rx_tready`` is low while either FIFO side is in reset, but a beat is still taken at the first edge after a core reset assertion.
      - Section 7 gives the rule from the first edge after the assertion, and says that the link side, which is not in reset, takes such beats and the flush discards them.
      - bench ``tests/reset_edge``
-     - open
+     - closed: ``tests/reset_edge`` takes exactly 1 beat after the assertion at four offsets
    * - F5
      - medium
      - Section 7 did not say whether beats taken after the assertion count for the inbound side's packet state, which decides the discard after the flush.
      - Section 7 says that they count.
      - bench ``tests/reset_edge``
-     - open: the bench case is not written
+     - closed: the two packet-state cases of ``tests/reset_edge`` pass, and fail on release 1.3's RTL
    * - F6
      - medium
      - Section 6.2 said that a record shows the effect of every earlier packet, but its enabled field follows an enable write only at a sample boundary.
@@ -328,7 +328,7 @@ the run that decided it.
      - Nothing said that a beat taken after the assertion and still in the port register is discarded.
      - Section 7 says that every beat taken before the flush completes is discarded.
      - bench ``tests/reset_edge``
-     - open
+     - closed: ``tests/reset_edge`` finds no beat taken at the assertion parsed after the flush
    * - F8
      - low
      - Section 7 gave the window as a setup time, which a bench at the pin cannot measure, and read as if no record could ever be offered again; the plan said the new synchronizer releases long before the flush, without a bound.
