@@ -204,7 +204,7 @@ down during the top's sign-off run. P26's figures are its sign-off run's
 (SIGNOFF PASS, lock check run). T36 was built to its final database, and
 no timing figure of it was read. P27 and T37 are release 1.3, from ``make
 signoff`` of the same commit in a clean clone at the same path on a new
-machine, with an empty build folder, which passed every step, 24 of 24
+machine, with an empty build folder, which passed every step, 23 of 23
 (run record "Release 1.3"). Their figures are the sign-off command's,
 SIGNOFF PASS at both levels with the lock check run. P27 gives P25's
 figures and T37 gives T35's.

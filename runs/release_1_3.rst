@@ -6,7 +6,7 @@ Release 1.3 rests on ``make signoff`` of commit 9fbbd85 in a clean clone
 with an empty build folder and nothing else on the machine, in a folder
 beside the locked limits, so that the sign-off command's lock check ran.
 It built the partition (P27) and the top (T37), started at 23:51 and
-passed every step, 24 of 24, in 3 h 24 min::
+passed every step, 23 of 23, in 3 h 24 min::
 
     PASS  build_pca_channel            1509 s  make LEVEL=pca_channel VIEW_SOURCE=6_final final views layout-views
     PASS  build_cunene_pca             4920 s  make LEVEL=cunene_pca VIEW_SOURCE=6_final final
@@ -20,7 +20,7 @@ passed every step, 24 of 24, in 3 h 24 min::
     PASS  clock_tree                     57 s  make LEVEL=cunene_pca VIEW_SOURCE=6_final check-clock-tree
     PASS  line_close                     12 s  make check-line-close
 
-The thirteen steps not shown (electromigration of the partition, TM2.bR,
+The twelve steps not shown (electromigration of the partition, TM2.bR,
 trunk rule, targets and scan shift of each level, capture simulation of
 each level and the four-state simulation) passed as well. The sign-off
 command's verdicts were::
