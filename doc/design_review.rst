@@ -259,7 +259,7 @@ the run that decided it.
      - deferred with the ECO (plan, section 11)
    * - R8
      - medium
-     - The top's worst supply segment, the Metal1 VSS rail of the top row at (1820.60, 1784.16), went from 71% of the electromigration bar in T32 to 81% in T37 with its cause untraced.
+     - The top's worst supply segment, the Metal1 VSS rail of the top row at (1820.60, 1784.16), went from 71% of the electromigration bar in T32 to 81% in T37 with its cause untraced. In T39 (release 1.4) the worst segment is the same rail at (1823.45, 1791.72), at 80%.
      - to be traced
      - the electromigration check on T37 and on release 1.2 rebuilt
      - open
@@ -280,13 +280,13 @@ the run that decided it.
      - A status request (0x02000000 with ``tlast``) followed in the next ``clk_link`` cycle by an unknown opcode (0xFF000000 with ``tlast``) gives a record with packet error 1, and the next request's record 0. The parser took the next header one cycle after the merge took the request, while the packet error enters the record and is cleared three cycles later, at its write to the event FIFO.
      - The parser holds the packets behind a request until its record is written to the event FIFO (interface specification, section 6.2), so no packet behind the request changes any status field before the write, and an error that arrives before the write is still reported.
      - bench ``tests/status_order`` (``make check-status-order``), and its faults run on a copy of the RTL that releases the parser when the merge takes the request
-     - closed: ``make check-status-order`` passes on the repair and fails on release 1.3's RTL and in its faults run, and T38 passes the sign-off command's checks but the record, which was then renewed (run record "Release 1.4, trial build")
+     - closed: ``make check-status-order`` passes on the repair and fails on release 1.3's RTL and in its faults run, and T38 passes the sign-off command's checks but the record, which was then renewed (run record "Release 1.4, trial build"); release 1.4's build runs the bench in ``make signoff`` and gives SIGNOFF PASS (run record "Release 1.4")
    * - D2
      - high
      - With ``link_rx_tvalid`` held high, a ``rst_core_n`` assertion just after a ``clk_link`` edge lets three beats be transferred at the next three edges, and four when a synchronizer's first stage resolves late, against the 2 that the specification allowed. Each beat is lost with the FIFO's contents. ``link_tx`` offers followed the same path.
      - A ``clk_link`` reset synchronizer of ``rst_core_n`` gates the next state of ``link_rx_tready`` and of a new ``link_tx`` offer, so both stop at the first ``clk_link`` edge after the assertion, or the second when the assertion falls within its setup time (plan, section 2.2, and interface specification, section 7). The port registers change only at clock edges.
      - bench ``tests/reset_edge`` (``make check-reset-edge``), and its faults run on a copy of the RTL without the gate; the RTL assertions ``ready_low_in_core_reset`` and ``no_offer_in_core_reset`` in every bench run
-     - closed: ``make check-reset-edge`` passes on the repair and fails on release 1.3's RTL and in its faults run, and both assertions hold in every bench run of T38's sign-off (run record "Release 1.4, trial build")
+     - closed: ``make check-reset-edge`` passes on the repair and fails on release 1.3's RTL and in its faults run, and both assertions hold in every bench run of T38's sign-off (run record "Release 1.4, trial build"); release 1.4's build runs the bench in ``make signoff`` and gives SIGNOFF PASS (run record "Release 1.4")
    * - F1
      - high
      - A status record dropped at a full or flushing event FIFO is never written, so a parser that waits for the write would hold the inbound link until a core reset.

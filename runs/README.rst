@@ -78,6 +78,8 @@ P27    9fbbd85     pca_channel  ECO        +0.399    0.000      +0.036    0     
 T37    9fbbd85     cunene_pca   ECO        +1.229    0.000      +0.075    0         0      3,670.08 x 1,799.28     release_1_3
 P28    ff0b04e     pca_channel  ECO        +0.399    0.000      +0.036    0         0      880.32 x 1,205.82       release_1_4_trial
 T38    2c4dfa7     cunene_pca   ECO        +1.218    0.000      +0.072    0         0      3,670.08 x 1,799.28     release_1_4_trial
+P29    57532df     pca_channel  ECO        +0.399    0.000      +0.036    0         0      880.32 x 1,205.82       release_1_4
+T39    57532df     cunene_pca   ECO        +1.218    0.000      +0.072    0         0      3,670.08 x 1,799.28     release_1_4
 =====  ==========  ===========  =========  ========  =========  ========  ========  =====  ======================  ========================
 
 T1 ran on an earlier partition abstract of 790.08 x 1,213.38 um and T2 on the
@@ -217,11 +219,18 @@ reset. Their figures are the sign-off command's. P28 gave SIGNOFF PASS,
 and T38 failed only its record check before its figures were recorded
 (run record "Release 1.4, trial build").
 
+P29 and T39 are release 1.4, from ``make signoff`` of commit 57532df in a
+clean clone with a 15-character path and an empty build folder, which
+passed every step, 25 of 25 (run record "Release 1.4"). Their figures are
+the sign-off command's, SIGNOFF PASS at both levels with the lock check
+run. P29 is P27 byte for byte, and T39 is T38 byte for byte.
+
 The RTL of release 1.1 is frozen at commit 9b15f62, after the result-queue
 fix and the thirteen top core chains; every run from P11 and T6 to T20 is
 built on it. The RTL of release 1.2 is frozen at commit 191975f, and T31
 and T32 are built on it, as is every later run up to T37, since release
-1.3 changes only the flow. T38 is built on the RTL of commit 2c4dfa7. The bench runs are recorded in ``bench_first_pass`` and ``bench_mutants``.
+1.3 changes only the flow. T38 and T39 are built on the RTL of commit 2c4dfa7, which later commits
+leave unchanged. The bench runs are recorded in ``bench_first_pass`` and ``bench_mutants``.
 
 The test command was run from a clean clone of commit a32d043 with an empty
 environment (``env -i`` with only ``PATH``): ``.ci/run`` passed in 6 min 42 s

@@ -155,10 +155,10 @@ capture constraints before that run.
 6. Not run
 ==========
 
-``make signoff`` of a release commit in a clean clone has not run for
-release 1.4. P28 and T38 were built and checked in a working checkout, and
-the steps ran in parallel streams, not in the script's order. ``make
+P28 and T38 were built and checked in a working checkout, and the steps
+ran in parallel streams, not in the script's order. ``make
 signoff-faults`` was not run; the new benches' faults targets were, and
 each catches its fault. The mutant draw and the coverage of the top ran
-in the top's sign-off run and in CI. The hand-off excerpts and the
-integration notes keep release 1.3's figures.
+in the top's sign-off run and in CI. The release build, ``make signoff``
+of the release commit in a clean clone, is described in run record
+"Release 1.4".
