@@ -163,6 +163,19 @@ run with ``--record`` on the same build, beside the top's release run::
 They equal P27's, so the partition's lines of ``runs/signoff.csv`` are
 unchanged.
 
+The top's record run, a whole run with DRC, ran after the release runs
+with only the test command beside it::
+
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS cunene_pca: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its figures equal T38's, so the top's lines of ``runs/signoff.csv`` are
+unchanged as well.
+
+The test command passed from a clean clone of commit 05f894a with an empty
+home folder (``env -i`` with only ``PATH`` and ``HOME``) in 9 min 42 s,
+while the top's record run shared the machine.
+
 
 5. Hand-off and documents
 =========================
