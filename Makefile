@@ -118,13 +118,13 @@ $(eval $(call stamp_rule,cts, \
   $(BUILD_DIR)/5_place.odb))
 $(eval $(call stamp_rule,grt, \
   $(COMMON) $(CONFIG)@Clock_tree $(CONFIG)@Routing flow/scripts/grt.tcl flow/scripts/clock.tcl \
-  $(FLOW_SDC) flow/checks/sdc.tcl, $(BUILD_DIR)/6_1_cts.odb))
+  flow/scripts/diodes.tcl $(FLOW_SDC) flow/checks/sdc.tcl, $(BUILD_DIR)/6_1_cts.odb))
 $(eval $(call stamp_rule,route, \
   $(COMMON) $(CONFIG)@Routing flow/scripts/route.tcl flow/checks/supply.tcl, $(BUILD_DIR)/6_2_grt.odb))
 $(eval $(call stamp_rule,eco, \
   $(COMMON) $(CONFIG)@Floorplan $(CONFIG)@Clock_tree $(CONFIG)@Routing $(CONFIG)@ECO flow/scripts/extract.tcl \
   flow/scripts/clock_eco.tcl $(if $(BLOCKS),flow/scripts/block_clock.tcl) \
-  flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/parasitics.tcl flow/scripts/clock.tcl \
+  flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/diodes.tcl flow/scripts/parasitics.tcl flow/scripts/clock.tcl \
   $(FLOW_SDC) flow/checks/sdc.tcl flow/checks/supply.tcl, $(BUILD_DIR)/6_3_route.odb))
 ifneq ($(ECO_LAYOUT),frozen)
 $(eval $(call stamp_rule,final, \

@@ -4,6 +4,7 @@
 source flow/scripts/common.tcl
 source flow/scripts/parasitics.tcl
 source flow/scripts/clock.tcl
+source flow/scripts/diodes.tcl
 source flow/scripts/eco_route.tcl
 source flow/checks/sdc.tcl
 source flow/checks/supply.tcl
@@ -138,7 +139,12 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
   -max_buffer_percent $hold_buffer_percent
 
+# A buffer that the repair put between a pin and its diode leaves the pin
+# without one.
+set diodes [place_input_diodes ${stem}_diode]
+
 set changed [legalize_changed $masters]
+report_diode_moves $diodes
 utl::info FLW 111 "[llength $changed] new or resized cells"
 set touched [route_touched $changed {} $report_dir/$stem]
 check_antennas -report_file $report_dir/${stem}_antennas.txt

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 source flow/scripts/common.tcl
 source flow/scripts/clock.tcl
+source flow/scripts/diodes.tcl
 source flow/checks/sdc.tcl
 set_thread_count $::env(ROUTE_THREADS)
 
@@ -15,45 +16,15 @@ set ::clock_tree_built 1
 read_sdc_checked [sdc_file $flow_mode]
 
 # ----------------------------------------------------------------------------
-# Partition pin diodes
+# Diodes at block pins and ports
 # ----------------------------------------------------------------------------
-# A partition's abstract carries no antenna figures, so the router cannot see
-# the gates behind its inputs, nor judge the top's gates that its outputs
-# drive through long top wires. A diode goes beside each partition input and
-# beside each gate that a partition output drives.
-if {[llength $blocks]} {
-  set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
-  set diode_master [[ord::get_db] findMaster $antenna_cell]
-  set diodes 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $blocks} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      set places {}
-      if {[$iterm isInputSignal]} {
-        lappend places [pin_centre $iterm]
-      } else {
-        foreach load [loads $net] {
-          if {![[$load getInst] isBlock]} {
-            lappend places [pin_centre $load]
-          }
-        }
-      }
-      foreach place $places {
-        set diode [odb::dbInst_create $block $diode_master block_diode_[incr diodes]]
-        $diode setLocation {*}$place
-        $diode setPlacementStatus PLACED
-        [$diode findITerm A] connect $net
-      }
-    }
-  }
-  global_connect
-  detailed_placement
-  check_placement -verbose
-  utl::info FLW 95 "$diodes diodes at partition pins"
-}
+# Placed ahead of the global route, so that the repairs see their load, and
+# again after the repairs for the nets that a new buffer split.
+set diodes [place_input_diodes pin_diode]
+global_connect
+detailed_placement
+check_placement -verbose
+report_diode_moves $diodes
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -85,7 +56,10 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0 \
   -max_buffer_percent $hold_buffer_percent
+set diodes [place_input_diodes repair_diode]
+global_connect
 detailed_placement
+report_diode_moves $diodes
 global_route -end_incremental -congestion_report_file $report_dir/6_2_congestion_timing.rpt
 
 # ----------------------------------------------------------------------------

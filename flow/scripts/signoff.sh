@@ -52,9 +52,11 @@ for level in pca_channel cunene_pca; do
   step "scan_shift_$level" env SCAN_STAGE=6_final tests/scan/run.sh $level
 done
 
-# The strict antenna deck sees the nets that cross a partition's edge, which
-# the sign-off command's antenna check does not.
-step antenna_cunene_pca make LEVEL=cunene_pca VIEW_SOURCE=6_final check-antenna-strict
+# The strict antenna deck sees the gates and wire inside the SRAMs and the
+# partitions, which the sign-off command's antenna check does not. The
+# partition is checked on its own GDS as well, since that is a hand-off view.
+step antenna_pca_channel make LEVEL=pca_channel VIEW_SOURCE=6_final check-antenna-strict
+step antenna_cunene_pca  make LEVEL=cunene_pca VIEW_SOURCE=6_final check-antenna-strict
 
 # ----------------------------------------------------------------------------
 # Hand-off set and own checks across the hierarchy
