@@ -13,9 +13,10 @@
 #   - every gate that an input port drives.
 # The diode beside an input port itself belongs to the level that places
 # this one, as the top's diodes beside the partition inputs do.
-# A tie net is left alone, because its tie cell stands beside the pins and
-# joins the net on Metal1. A diode is a load with a fanout of 1, so a block
-# input on a net already at the Liberty fanout limit is given a buffer of
+# A tied block input gets a tie cell of its own beside it instead, since
+# the tie's output is a diffusion joined on Metal1: a tie shared by several
+# pins can join some of them only through a higher layer. A diode is a
+# load with a fanout of 1, so a block input on a net already at the Liberty fanout limit is given a buffer of
 # its own first, and a gate on such a net keeps what it has, and is named.
 # A net that a legalized diode has left counts as served while it holds as
 # many diodes as it has pins to serve, so that a later call adds diodes only
@@ -126,18 +127,64 @@ proc split_block_pin {iterm point} {
   return [$iterm getNet]
 }
 
-# Adds the diodes that are missing, named with the prefix, and returns the
-# new instances. The caller legalizes them.
+# Tied block inputs that share their tie cell with other pins get one of
+# their own. A tie cell left without a load goes, with its net.
+proc own_block_ties {prefix} {
+  set block [ord::get_db_block]
+  set index 0
+  set added {}
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![$inst isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || ![is_tie_net $net]} continue
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set tie [$other getInst]
+        }
+      }
+      if {[net_fanout $net] == 1 && [string match ${prefix}_* [$tie getName]]} continue
+      while {[$block findInst ${prefix}_[incr index]] ne "NULL"} {}
+      set own [odb::dbInst_create $block [$tie getMaster] ${prefix}_$index]
+      set own_net [odb::dbNet_create $block ${prefix}_${index}_net]
+      $own_net setSigType [$net getSigType]
+      foreach output [$own getITerms] {
+        if {[$output isOutputSignal]} {
+          $output connect $own_net
+        }
+      }
+      $iterm disconnect
+      $iterm connect $own_net
+      $own setLocation {*}[pin_centre $iterm]
+      $own setPlacementStatus PLACED
+      lappend added [list $own [pin_centre $iterm]]
+      if {[net_fanout $net] == 0} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+        incr removed
+      }
+    }
+  }
+  utl::info FLW 122 "[llength $added] tied block pins given a tie cell of their own,\
+    $removed shared tie cells removed"
+  return $added
+}
+
+# Adds the tie cells and diodes that are missing, named with the prefix,
+# and returns the new cells with their pins' points. The caller legalizes
+# them.
 proc place_input_diodes {prefix} {
+  set added [own_block_ties block_tie]
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set reach [expr {round($::diode_reach * $units)}]
   set master [[ord::get_db] findMaster $::antenna_cell]
-  set added {}
   set present 0
   set ties 0
   set full 0
   set split 0
+  set diodes 0
   set index 0
   set sites [diode_sites]
   set net_sites [dict create]
@@ -146,7 +193,7 @@ proc place_input_diodes {prefix} {
   }
   foreach site $sites {
     lassign $site net point pin
-    if {[is_tie_net $net]} {
+    if {[is_tie_net $net] && [net_fanout $net] == 1} {
       incr ties
       continue
     }
@@ -165,17 +212,18 @@ proc place_input_diodes {prefix} {
     }
     while {[$block findInst ${prefix}_[incr index]] ne "NULL"} {}
     set diode [odb::dbInst_create $block $master ${prefix}_$index]
+    incr diodes
     $diode setLocation {*}$point
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect $net
     lappend added [list $diode $point]
   }
-  utl::info FLW 95 "diodes at block pins and ports: [llength $added] added, $present present,\
-    $ties on tie nets, $split block pins given a buffer, $full gates left at the fanout limit"
+  utl::info FLW 95 "diodes at block pins and ports: $diodes added, $present present,\
+    $ties tied by their own tie cell, $split block pins given a buffer, $full gates left at the fanout limit"
   return $added
 }
 
-# After legalizing: how far the new diodes moved from their pins.
+# After legalizing: how far the new cells moved from their pins.
 proc report_diode_moves {added} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   set worst 0.0
@@ -192,6 +240,6 @@ proc report_diode_moves {added} {
       incr far
     }
   }
-  utl::info FLW 120 [format "%d diodes legalized, farthest %.1f um from its pin, %d beyond %.0f um" \
+  utl::info FLW 120 [format "%d tie cells and diodes legalized, farthest %.1f um from its pin, %d beyond %.0f um" \
     [llength $added] $worst $far $::diode_reach]
 }
