@@ -8,14 +8,16 @@
 # joins it, and with its metal and via limits lowered to a floor, so that a
 # passing layout still shows its worst gates. The check judges them against
 # the kit's own limits. The deck is made from the installed one at run time,
-# outside the repository, and takes about 22 minutes on the top.
+# outside the repository, in a folder named after the checkout, so that two
+# checkouts on one machine can run it at once. It takes about 22 minutes on
+# the top.
 
 .PHONY: check-antenna-strict check-antenna-strict-faults
 
 ANTENNA_GDS       ?= $(BUILD_DIR)/6_final.gds
 ANTENNA_DB        ?= $(BUILD_DIR)/6_final.odb
 ANTENNA_BLOCK_DB  ?= build/BLOCK/6_final.odb
-ANTENNA_WORK      ?= $(TMPDIR)/cunene-antenna-$(LEVEL)
+ANTENNA_WORK      ?= $(TMPDIR)/cunene-antenna-$(LEVEL)-$(shell printf %s $(CURDIR) | md5sum | cut -c1-8)
 ANTENNA_REPORT    ?= $(BUILD_DIR)/reports/antenna_strict.txt
 ANTENNA_FAULT_DIR ?= $(BUILD_DIR)/faults
 ANTENNA_TIMEOUT   ?= 7200
