@@ -14,7 +14,8 @@ was reviewed from the interface specification and the plan's section on the
 ECO alone, which added E1 to E9, and a reading of release 1.3 added R8 to
 R10. Two faults seen at the ports of release 1.3 are D1 and D2, and a review
 of their repair from the requirements, the plan and the interface
-specification added F1 to F9. Each finding
+specification added F1 to F9. A build of the partition at a longer
+checkout path added A1. Each finding
 that held is listed below with its fix and the test or run that covers it.
 A row stays open until that test or run passes.
 
@@ -158,7 +159,7 @@ the run that decided it.
    * - R4
      - medium
      - The sign-off command does not see antenna violations on nets that cross a partition's edge, and the kit's deck counts a driver that only a higher metal joins.
-     - A stricter copy of the kit's antenna deck, made at run time, runs on the top's final GDS (``make check-antenna-strict``), and nets over a ratio of 220 are fixed in the flow.
+     - A stricter copy of the kit's antenna deck, made at run time, runs on the final GDS of both levels (``make check-antenna-strict``), and the flow protects every pin whose gate the router cannot see (row A1).
      - ``make check-antenna-strict``, which fails on a marker over 220 (``make check-antenna-strict-faults``)
      - closed: T18 passes with one gate over 200, the threshold SRAM's A_ADDR[6] at 205.0, which stands with its reason in run record "Release 1.0"; T17 passed at 198.5 and T15 at 199.2. The working checkout's build T16 failed at 243.2 on a tie net into a partition SRAM's BIST address, a build that the clean clones do not repeat
    * - R5
@@ -341,3 +342,9 @@ the run that decided it.
      - Section 9 lists both as unable to meet, with the reason, and section 3.1 names the status hold. The service rate of back-to-back requests is not given.
      - none: a statement of the specification
      - closed: by the specification's text, except the service rate
+   * - A1
+     - high
+     - The partition of commit 4198c83, built at a 31-character path (run P30), has the gain SRAM's ``A_ADDR[6]`` at 243.6 and its tied ``A_BIST_ADDR[5]`` at 233.0 in the strict antenna deck, while the router reports no antenna violation. The router's check sees no gate or wire inside an SRAM or a partition, and ``make signoff`` judged only the top's GDS.
+     - Every SRAM and partition input gets a diode beside it, or a tie cell of its own where it is tied, and every gate that an SRAM or partition output or an input port drives gets a diode beside it, at both levels, before and after the route's repairs and after each ECO round. ``make signoff`` runs the strict deck on the partition's GDS too.
+     - ``make check-antenna-strict`` at both levels in ``make signoff``
+     - open: the partition of commit 7f2b3bb passes at two checkout paths (runs P31 and P32, worst 197.3 and 198.6), and the top has not been built with the fix (run record "Antenna diodes at block pins")

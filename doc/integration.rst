@@ -94,6 +94,13 @@ outline. Sign-off of T39 counts no signal wire on TopMetal1 or TopMetal2.
 The chip connects only to the Metal4 pins from outside the outline and to
 the TopMetal2 taps.
 
+The abstract carries no antenna figures, so the chip's router cannot judge
+the gate behind an input pin. The chip must therefore place a diode beside
+each of the block's input pins, on its own side, as the top does beside
+each partition input. From commit 7f2b3bb on, the flow also puts a diode
+beside every gate that an input pin drives inside the block. Release 1.4's
+flow did not place them.
+
 
 4. Supplies
 ===========
@@ -430,7 +437,11 @@ The open items below are the known limitations of Cunene-PCA, section 1
   SRAM's ``A_DIN[22]`` input of every partition, on one Metal3 net, inside
   the 220 that may stand with a written reason. It also finds 200.6 on the
   top's Metal3 net ``chan3_cfg_wdata[29]`` at partition 3's port register.
-  The kit's own deck passes every gate.
+  The kit's own deck passes every gate. The same commit built in a
+  checkout whose path has over 15 characters gives another layout, whose
+  partition has the gain SRAM's ``A_ADDR[6]`` at 243.6 (run P30, run
+  record "Antenna diodes at block pins"), so release 1.4 holds only as the
+  build of its record.
 - The top holds 20,071 cells of its own, 1.7 times the first estimate of
   12,000, because the merge keeps its result store of three line buffers
   in scan flops.

@@ -80,6 +80,9 @@ P28    ff0b04e     pca_channel  ECO        +0.399    0.000      +0.036    0     
 T38    2c4dfa7     cunene_pca   ECO        +1.218    0.000      +0.072    0         0      3,670.08 x 1,799.28     release_1_4_trial
 P29    57532df     pca_channel  ECO        +0.399    0.000      +0.036    0         0      880.32 x 1,205.82       release_1_4
 T39    57532df     cunene_pca   ECO        +1.218    0.000      +0.072    0         0      3,670.08 x 1,799.28     release_1_4
+P30    4198c83     pca_channel  ECO        +0.368    0.000      +0.036    0         n/r    880.32 x 1,205.82       antenna_diodes
+P31    7f2b3bb     pca_channel  ECO        +0.392    0.000      +0.042    0         0      880.32 x 1,205.82       antenna_diodes
+P32    7f2b3bb     pca_channel  ECO        +0.391    0.000      +0.041    0         n/r    880.32 x 1,205.82       antenna_diodes
 =====  ==========  ===========  =========  ========  =========  ========  ========  =====  ======================  ========================
 
 T1 ran on an earlier partition abstract of 790.08 x 1,213.38 um and T2 on the
@@ -224,6 +227,13 @@ clean clone with a 15-character path and an empty build folder, which
 passed every step, 25 of 25 (run record "Release 1.4"). Their figures are
 the sign-off command's, SIGNOFF PASS at both levels with the lock check
 run. P29 is P27 byte for byte, and T39 is T38 byte for byte.
+
+P30 is the partition of commit 4198c83, and P31 and P32 that of commit
+7f2b3bb, each built in a clean clone with an empty build folder, at paths
+of 31, 9 and 30 characters (run record "Antenna diodes at block pins").
+P31's figures are the sign-off command's, which failed only its record
+check. P30 and P32 had no sign-off run, and their figures are the ECO
+stage's own report on extracted wires.
 
 The RTL of release 1.1 is frozen at commit 9b15f62, after the result-queue
 fix and the thirteen top core chains; every run from P11 and T6 to T20 is
