@@ -20,8 +20,9 @@ check-antenna-strict``, 369 s) failed on two nets into the gain SRAM::
     FAIL  Ant.b      Ant.b 6 gates over 220.0, worst 243.6
 
 ``make signoff`` of that commit ran the strict deck on the top's GDS
-alone, which holds the partitions, so a partition like P30 fails the top's
-step and the partition's own GDS, a hand-off view, is never judged.
+alone. That GDS holds the partitions, so a partition like P30 fails the
+top's step, which was not run on P30, and the partition's own GDS, a
+hand-off view, was never judged.
 
 
 1. Cause
