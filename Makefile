@@ -129,7 +129,7 @@ $(eval $(call stamp_rule,eco, \
 ifneq ($(ECO_LAYOUT),frozen)
 $(eval $(call stamp_rule,final, \
   $(COMMON) $(CONFIG)@Routing flow/scripts/finish.tcl flow/scripts/parasitics.tcl flow/scripts/clock.tcl flow/scripts/stream.py \
-  $(FLOW_SDC) flow/checks/sdc.tcl flow/checks/supply.tcl, $(BUILD_DIR)/6_4_eco.odb \
+  $(FLOW_SDC) flow/checks/sdc.tcl flow/checks/supply.tcl flow/checks/names.tcl, $(BUILD_DIR)/6_4_eco.odb \
   $(foreach block,$(BLOCKS),build/$(block)/views/$(block).gds)))
 endif
 $(eval $(call stamp_rule,views, \

@@ -141,7 +141,7 @@ repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margi
 
 # A buffer that the repair put between a pin and its diode leaves the pin
 # without one.
-set diodes [place_input_diodes ${stem}_diode]
+set diodes [place_input_diodes [string map {6_4_ {}} $stem]_diode]
 
 set changed [legalize_changed $masters]
 report_diode_moves $diodes

@@ -6,6 +6,7 @@ source flow/scripts/parasitics.tcl
 source flow/scripts/clock.tcl
 source flow/checks/sdc.tcl
 source flow/checks/supply.tcl
+source flow/checks/names.tcl
 set_thread_count $threads
 
 read_db $build_dir/6_4_eco.odb
@@ -21,6 +22,7 @@ if {![grt::have_detailed_routes]} {
 # router's patches. The netlist leaves out the fill, which has no function.
 global_connect
 check_supply {VDD VSS}
+check_verilog_names
 write_def $build_dir/6_final.def
 write_verilog -remove_cells $fill_cells $build_dir/6_final.v
 write_stage_db $build_dir/6_final.odb
