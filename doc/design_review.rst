@@ -347,4 +347,4 @@ the run that decided it.
      - The partition of commit 4198c83, built at a 31-character path (run P30), has the gain SRAM's ``A_ADDR[6]`` at 243.6 and its tied ``A_BIST_ADDR[5]`` at 233.0 in the strict antenna deck, while the router reports no antenna violation. The router's check sees no gate or wire inside an SRAM or a partition, and ``make signoff`` judged only the top's GDS.
      - Every SRAM and partition input gets a diode beside it, or a tie cell of its own where it is tied, and every gate that an SRAM or partition output or an input port drives gets a diode beside it, at both levels, before and after the route's repairs and after each ECO round. ``make signoff`` runs the strict deck on the partition's GDS too.
      - ``make check-antenna-strict`` at both levels in ``make signoff``
-     - open: the partition of commit 7f2b3bb passes at two checkout paths (runs P31 and P32, worst 197.3 and 198.6), and the top has not been built with the fix (run record "Antenna diodes at block pins")
+     - open: the strict deck passes on the partition at two checkout paths (runs P31 and P32, worst 197.3 and 198.6) and on the top (run T40, worst 199.4), outside ``make signoff``; the top of commit af69844, which renames the ECO's diodes, has not been built to the end (run record "Antenna diodes at block pins")

@@ -83,6 +83,8 @@ T39    57532df     cunene_pca   ECO        +1.218    0.000      +0.072    0     
 P30    4198c83     pca_channel  ECO        +0.368    0.000      +0.036    0         n/r    880.32 x 1,205.82       antenna_diodes
 P31    7f2b3bb     pca_channel  ECO        +0.392    0.000      +0.042    0         0      880.32 x 1,205.82       antenna_diodes
 P32    7f2b3bb     pca_channel  ECO        +0.391    0.000      +0.041    0         n/r    880.32 x 1,205.82       antenna_diodes
+T40    c77c0a0     cunene_pca   ECO        +0.809    0.000      +0.078    0         0      3,670.08 x 1,799.28     antenna_diodes
+P33    af69844     pca_channel  ECO        +0.392    0.000      +0.042    0         0      880.32 x 1,205.82       antenna_diodes
 =====  ==========  ===========  =========  ========  =========  ========  ========  =====  ======================  ========================
 
 T1 ran on an earlier partition abstract of 790.08 x 1,213.38 um and T2 on the
@@ -231,9 +233,15 @@ run. P29 is P27 byte for byte, and T39 is T38 byte for byte.
 P30 is the partition of commit 4198c83, and P31 and P32 that of commit
 7f2b3bb, each built in a clean clone with an empty build folder, at paths
 of 31, 9 and 30 characters (run record "Antenna diodes at block pins").
-P31's figures are the sign-off command's, which failed only its record
-check. P30 and P32 had no sign-off run, and their figures are the ECO
-stage's own report on extracted wires.
+P31's figures are the sign-off command's, which passed every check but
+the record, and were then recorded. P30 and P32 had no sign-off run, and
+their figures are the ECO stage's own report on extracted wires. T40 is
+the top on P31, in the same clone, at commit c77c0a0, whose build inputs
+are those of 7f2b3bb. Its figures are the sign-off command's, whose run
+failed seven checks that could not read its final netlist, and were not
+recorded. P33 is the partition of commit af69844, which renames the ECO's
+diodes, built from P31's ECO stage in a clone with a 9-character path. Its
+final database is P31's byte for byte, and its figures are P31's.
 
 The RTL of release 1.1 is frozen at commit 9b15f62, after the result-queue
 fix and the thirteen top core chains; every run from P11 and T6 to T20 is

@@ -73,8 +73,8 @@ lie up to 57.2 um away. The rest lie at most 21 um from the centre of an
 SRAM pin, which is inside the macro's halo.
 
 
-3. Results
-==========
+3. Partition
+============
 
 P31 and P32 are the partition of commit 7f2b3bb, built by the first step of
 ``make signoff`` in clean clones whose paths have 9 and 30 characters.
@@ -93,7 +93,7 @@ strict deck, worst gate                243.6                197.3               
 strict deck, gates over 200            6 on 2 nets          0                    0
 =====================================  ===================  ===================  ===================
 
-P31's strict deck took 821 s beside other runs and passed::
+The strict deck passed on P31 twice, in 821 s and again in 360 s::
 
     count      Ant.b: 229 gates on 114 nets from 100.0, 0 on 0 nets over 200.0, 0 on 0 nets over 220.0, worst 197.3
     PASS  antenna    no gate over 1.1 times its limit, 0 gates need a written reason, worst 197.3 against 200.0
@@ -108,26 +108,137 @@ P32, on the placement that gave P30's faults, passed as well (500 s)::
 Its ten worst gates are standard-cell inputs as well, with no SRAM input
 among them.
 
-The sign-off command's whole run on P31, beside the other runs, passed
-every check but the record::
+The sign-off command's whole run on P31 with ``--record`` passed every
+check, and its record check failed only because the pending row on the
+partition's record had nothing left to fail under::
 
-    PASS  antenna      1 of 1 items passed, 63 s
-    PASS  slack        39 of 39 items passed, 517 s
-    PASS  drc          3 of 3 items passed, 1444 s
-    FAIL  record       15 of 16 items passed, 0 s
-            fail excepted_endpoints: 2536, recorded as 2534 (within 0.02)
-    SIGNOFF FAIL pca_channel (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/excepted_endpoints: nothing fails under the pending row pca_channel:record:excepted_endpoints: remove the row
+    figures: ... setup_slack_ns=0.39213 hold_slack_ns=0.042057 timed_endpoints=13849 exceptions=6 excepted_endpoints=2536 ...
 
-Its setup and hold are +0.392 and +0.042 ns, against P29's +0.399 and
-+0.036 ns. The two new excepted endpoints and one new timed endpoint
-(13,849 against 13,848) were not traced, and the figures were not
-recorded, so ``runs/signoff.csv`` still holds release 1.4's.
+Its figures are now those of ``runs/signoff.csv``, and the pending row is
+gone. Setup and hold are +0.392 and +0.042 ns, against P29's +0.399 and
++0.036 ns. The one new timed endpoint is the input of diode
+``pin_diode_323``, on the net of the ``rst_core_n`` port, which the reset
+pin's maximum delay in ``shift`` reaches. A path search from
+``rst_core_n`` in ``shift`` on P31 ends at 1,268 endpoints, and the two
+exceptions of that pin give the 2,536 excepted endpoints, against 2 x
+1,267 in release 1.4.
+
+P33 is the partition of commit af69844 (section 5), built from P31's ECO
+stage on. Its final database is P31's byte for byte, since the partition's
+ECO adds no diode.
 
 
-4. Not run
+4. Top
+======
+
+T40 is the top of commit c77c0a0, whose build inputs are those of 7f2b3bb,
+built on P31 by ``make signoff`` in P31's clone. That run was stopped after
+its two build steps, and the sign-off command's run and both strict decks
+were then run by hand on the same databases. The global route stage gave::
+
+    [INFO FLW-0122] 619 tied block pins given a tie cell of their own, 80 shared tie cells removed
+    [INFO FLW-0095] diodes at block pins and ports: 1216 added, 13 present, 619 tied by their own tie cell, 13 block pins given a buffer, 0 gates left at the fanout limit
+    [INFO FLW-0120] 1835 tie cells and diodes legalized, farthest 30.4 um from its pin, 315 beyond 15 um
+
+The global route had no overflow, and the route and the three ECO rounds
+ended with no router marker and no antenna violation. The ECO rounds added
+18, 6 and 4 diodes where a new buffer had split a net. The top took
+11,429 s from its placed database to the final one, against 5,648 s from
+synthesis for T39, and the three clock and ECO rounds took 2 h 20 min of
+it. The partition's sign-off run shared the machine for the first 35
+minutes. The cause was not traced.
+
+The strict deck on T40's GDS, which holds the four partitions, passed in
+1,310 s::
+
+    below        199.4     200.0  Ant.b_Metal4     Ant.b_Metal3        1585.840    1467.685  clock_eco_twin_net_63 (u_merge.entry\[2811\]_reg/CLK)
+    below        199.2     200.0  Ant.b_Metal4     Ant.b_Metal3        2700.125    1321.965  net19330 (place19330/A)
+    count      Ant.b: 887 gates on 468 nets from 100.0, 0 on 0 nets over 200.0, 0 on 0 nets over 220.0, worst 199.4
+    PASS  antenna    no gate over 1.1 times its limit, 0 gates need a written reason, worst 199.4 against 200.0
+
+Its ten worst gates are standard-cell inputs of the top, from 197.8 to
+199.4, with no SRAM or partition pin among them. Release 1.4's worst,
+203.9 at the gain SRAM's ``A_DIN[22]`` input, and 200.6 on
+``chan3_cfg_wdata[29]`` are gone.
+
+The sign-off command's run on T40 with ``--record`` found setup and hold of
++0.809 and +0.078 ns, against T39's +1.218 and +0.072 ns. The worst setup
+path runs from ``push_data[60]_reg`` to ``u_event_fifo.space_two_reg``,
+and the cause of the fall was not traced. Placement, routing, antenna,
+DRC, LVS, electrical, slack, SDC and the benches passed, but seven checks
+could not read the final netlist::
+
+    ERROR gatesim      12 of 13 items passed, 527 s
+            error final/build: yosys exited with 1: .../layout/final.v:36993: ERROR: syntax error, unexpected TOK_CONSTVAL, expecting TOK_ID or '#'
+    SIGNOFF FAIL cunene_pca (not signed off): 22 passed; failed: gatesim, equiv, rtl, structure, crossings, power, ir, levels; not applicable: frozen, rebuilt, faults, record
+
+The ``levels`` check failed on the partition's report of the same day,
+which still carried the pending row. T40's figures were not recorded, since
+its power and IR checks did not run.
+
+
+5. Names of the ECO's diodes
+============================
+
+Line 36993 of T40's netlist is the first of the ECO's diodes::
+
+    sg13g2_antennanp 6_4_eco_1_diode_1 (.A(clock_trunk_pad_net_2));
+
+The ECO named its diodes after the stage, so the 28 that it added begin
+with a digit, and ``write_verilog`` writes such a name without escaping
+it. The flow's own final netlist had the same 28 names. Commit af69844
+names them ``eco_1_diode_N``, ``eco_2_diode_N`` and ``eco_diode_N``, and
+the final stage now stops on any instance or net name that begins with a
+digit or a dollar sign. The check fails on T40's final database and passes
+on P31's::
+
+    names: instance 6_4_eco_2_diode_2
+    names: instance 6_4_eco_2_diode_1
+    [ERROR FLW-0155] 28 instance and net names begin with a digit or a dollar sign, and the netlist would not read back
+
+    [INFO FLW-0156] every instance and net name can be written to Verilog as it is
+
+The partition's ECO adds no diode, so P33 is P31 byte for byte. The top of
+commit af69844 (T41) has to run its three clock and ECO rounds again.
+
+
+6. Far diodes
+=============
+
+A diode protects a gate only through the metal that joins them, so it is
+placed beside the gate. The flow reports how far each new cell moved from
+its pin when it was legalized. On the final databases, the distance from
+each diode to the nearest gate or block pin of its net is given in the
+table below, from a script run outside the flow. Tie cells are left out,
+since a tie output joins its pin from Metal1 up at any distance.
+
+==========================================  =================  =================
+Diodes beside                               P31, beyond 15 um  T40, beyond 15 um
+==========================================  =================  =================
+standard-cell gates                         75 of 267          58 of 791
+two-port SRAM pins                          12 of 107          71 of 107
+single-port SRAM pins                       10 of 44           21 of 43
+partition pins                              none               2 of 382
+==========================================  =================  =================
+
+The farthest are diodes that stayed on a net after the ECO's hold repair
+put a buffer between them and their gate, since a net counts as served
+while it holds as many diodes as it has pins to serve. On T40,
+``pin_diode_326`` lies 272.2 um from ``hold25665``, the only gate left on
+its net, and eleven more lie 56 to 108 um from a hold buffer. On P31 the
+farthest lies 57.2 um from ``hold6705``. Both strict decks pass with these
+diodes.
+
+
+7. Not run
 ==========
 
-The top was not built to its final database with the new step, and its
-strict deck, its sign-off run and the rest of ``make signoff`` were not run
-on it. P30 and P32 had no sign-off run, so their timing is the flow's own.
-No release was made from commit 7f2b3bb.
+The top of commit af69844 (T41) is being built from its ECO stage, and its
+sign-off run, its strict deck and the rest of ``make signoff`` have not run
+on it. No ``make signoff`` of commit 7f2b3bb or later has run to its end,
+and no release was made from these commits. The flat IR, flat timing,
+clock tree, electromigration, TM2.bR, trunk, target and scan-shift checks
+of ``make signoff`` were not run on T40. P30 and P32 had no sign-off run,
+so their timing is the flow's own.

@@ -15,16 +15,16 @@ cunene_pca,synth_cells,20071
 cunene_pca,timed_endpoints,41419
 cunene_pca,wire_length_um,3.50147e+06
 pca_channel,bench_sample_cycles,256
-pca_channel,cell_area_um2,348699
+pca_channel,cell_area_um2,354550
 pca_channel,core_area_um2,1.05255e+06
 pca_channel,die_area_um2,1.06151e+06
-pca_channel,excepted_endpoints,2534
+pca_channel,excepted_endpoints,2536
 pca_channel,exceptions,6
-pca_channel,hold_slack_ns,0.036168
+pca_channel,hold_slack_ns,0.042057
 pca_channel,max_delays_ns,4
 pca_channel,period_ns,7.518
-pca_channel,power_mw,42.0466
-pca_channel,setup_slack_ns,0.399421
+pca_channel,power_mw,42.0605
+pca_channel,setup_slack_ns,0.392128
 pca_channel,synth_cells,16237
-pca_channel,timed_endpoints,13848
-pca_channel,wire_length_um,1.11023e+06
+pca_channel,timed_endpoints,13849
+pca_channel,wire_length_um,1.1173e+06
