@@ -267,7 +267,9 @@ release 1.4's candidate RTL it passed from 1162449 in 11 min 24 s, while
 T38's clock ECO rounds shared the machine, from 39d0acb in 9 min 13 s and
 from 8d125e3 in 8 min 52 s, and for release 1.4 from 05f894a in
 9 min 42 s, while the top's record run shared the machine, and from
-a388a4f in 7 min 49 s. A first attempt at commit 46c8914 was
+a388a4f in 7 min 49 s. With the antenna diodes it passed from 7f2b3bb
+in 17 min 7 s and 05d3ce9 in 10 min 27 s, beside other runs, and from
+1fb9ceb in 15 min 26 s, beside the build of T41. A first attempt at commit 46c8914 was
 stopped after 38 minutes, because it and four sign-off runs had
 filled the machine's memory (run record "Release 1.3", section 4). It ran the lock, design, bench and mutant checks of both
 levels, both levels through placement with every flow check, the target
