@@ -232,6 +232,15 @@ farthest lies 57.2 um from ``hold6705``. Both strict decks pass with these
 diodes.
 
 
+The project's TM2.bR, trunk and target checks passed on T40 and on P31,
+run by hand on the final databases. The utilization is 53.9% in the top's
+strip and 52.2% in the partition, as in release 1.4, since the diodes and
+tie cells add little area. The partition's electromigration check, on the
+currents of P31's recorded sign-off run, passed at 24% of the bar on
+Metal1 (0.145 mA/um). The top's could not run, since T40's sign-off run
+wrote no currents.
+
+
 7. Not run
 ==========
 
@@ -239,6 +248,6 @@ The top of commit af69844 (T41) is being built from its ECO stage, and its
 sign-off run, its strict deck and the rest of ``make signoff`` have not run
 on it. No ``make signoff`` of commit 7f2b3bb or later has run to its end,
 and no release was made from these commits. The flat IR, flat timing,
-clock tree, electromigration, TM2.bR, trunk, target and scan-shift checks
-of ``make signoff`` were not run on T40. P30 and P32 had no sign-off run,
+clock tree, top electromigration and scan-shift checks of ``make
+signoff`` were not run on T40. P30 and P32 had no sign-off run,
 so their timing is the flow's own.
