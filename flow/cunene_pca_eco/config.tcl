@@ -5,7 +5,7 @@
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
-# Release 1.3's settings. The top's own RTL is unchanged by the ECO; the
+# The base level's settings. The top's own RTL is unchanged by the ECO; the
 # partition's views come from the ECO level.
 source flow/cunene_pca/config.tcl
 

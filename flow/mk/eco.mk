@@ -1,9 +1,11 @@
 # ----------------------------------------------------------------------------
-# eco.mk : edge-exclusion ECO on release 1.3's routed databases
+# eco.mk : deferred edge-exclusion ECO levels
 # ----------------------------------------------------------------------------
-# rtl/, model/ and tb/ stay as release 1.3 has them, so that the base levels
-# rebuild its databases. The ECO's source changes are patches, applied here
-# to a copy, and the ECO levels read that copy.
+# The ECO was made on release 1.3's routed databases, and its levels run at
+# commit ff0b04e, where rtl/, model/ and tb/ are release 1.3's. Since release
+# 1.4 those folders hold newer sources, so the ECO levels are built by neither
+# make signoff nor CI. The ECO's source changes are patches, applied here to
+# a copy, and the ECO levels read that copy.
 
 .PHONY: eco-sources
 
@@ -40,7 +42,7 @@ endif
 # ----------------------------------------------------------------------------
 # Level with a frozen layout
 # ----------------------------------------------------------------------------
-# The top keeps release 1.3's final database, DEF and netlist. Only its GDS
+# The top keeps its base level's final database, DEF and netlist. Only its GDS
 # is streamed again, with the ECO'd partition's layout in place of the old
 # one. The partition's abstract must be the one that the frozen database was
 # placed and routed with, so the stage stops on any difference. The stream

@@ -5,7 +5,7 @@
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
-# Release 1.3's settings, with the patched copy of its RTL.
+# The base level's settings, with the patched copy of its RTL.
 source flow/pca_channel/config.tcl
 
 set eco_base  pca_channel
@@ -14,4 +14,4 @@ set rtl_files [lmap file $rtl_files {string cat build/eco/src/ $file}]
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-# As release 1.3.
+# As the base level.
