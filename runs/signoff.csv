@@ -1,19 +1,19 @@
 name,figure,value
 cunene_pca,bench_sample_cycles,256
-cunene_pca,cell_area_um2,1.04379e+06
+cunene_pca,cell_area_um2,1.0554e+06
 cunene_pca,core_area_um2,6.6035e+06
 cunene_pca,die_area_um2,6.6035e+06
-cunene_pca,excepted_endpoints,294
+cunene_pca,excepted_endpoints,298
 cunene_pca,exceptions,15
-cunene_pca,hold_slack_ns,0.072092
+cunene_pca,hold_slack_ns,0.078001
 cunene_pca,ksamples_per_s,519.586
 cunene_pca,max_delays_ns,30.518
 cunene_pca,period_ns,7.518
-cunene_pca,power_mw,183.283
-cunene_pca,setup_slack_ns,1.21816
+cunene_pca,power_mw,183.375
+cunene_pca,setup_slack_ns,0.809439
 cunene_pca,synth_cells,20071
-cunene_pca,timed_endpoints,41419
-cunene_pca,wire_length_um,3.50147e+06
+cunene_pca,timed_endpoints,41421
+cunene_pca,wire_length_um,3.52101e+06
 pca_channel,bench_sample_cycles,256
 pca_channel,cell_area_um2,354550
 pca_channel,core_area_um2,1.05255e+06
