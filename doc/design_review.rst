@@ -260,13 +260,13 @@ the run that decided it.
      - deferred with the ECO (plan, section 11)
    * - R8
      - medium
-     - The top's worst supply segment, the Metal1 VSS rail of the top row at (1820.60, 1784.16), went from 71% of the electromigration bar in T32 to 81% in T37 with its cause untraced. In T39 (release 1.4) the worst segment is the same rail at (1823.45, 1791.72), at 80%.
+     - The top's worst supply segment, the Metal1 VSS rail of the top row at (1820.60, 1784.16), went from 71% of the electromigration bar in T32 to 81% in T37 with its cause untraced. In T42 (release 1.5) the worst segment is a Metal1 VSS pin finger of a standard cell near it, at (1829.46, 1777.10), at 76%.
      - to be traced
      - the electromigration check on T37 and on release 1.2 rebuilt
      - open
    * - R9
      - medium
-     - The flat IR drop of the die (1.69%) exceeds the sum of the levels' own figures (0.038% and 0.43%) and the plan's 1.6%.
+     - The flat IR drop of the die (1.70% in release 1.5) exceeds the sum of the levels' own figures (0.038% and 0.43%) and the plan's 1.6%.
      - to be split into the top's and the partition's parts
      - the flat IR run
      - open
@@ -347,4 +347,4 @@ the run that decided it.
      - The partition of commit 4198c83, built at a 31-character path (run P30), has the gain SRAM's ``A_ADDR[6]`` at 243.6 and its tied ``A_BIST_ADDR[5]`` at 233.0 in the strict antenna deck, while the router reports no antenna violation. The router's check sees no gate or wire inside an SRAM or a partition, and ``make signoff`` judged only the top's GDS.
      - Every SRAM and partition input gets a diode beside it, or a tie cell of its own where it is tied, and every gate that an SRAM or partition output or an input port drives gets a diode beside it, at both levels, before and after the route's repairs and after each ECO round. ``make signoff`` runs the strict deck on the partition's GDS too.
      - ``make check-antenna-strict`` at both levels in ``make signoff``
-     - open: the strict deck passes on the partition at two checkout paths (runs P31 and P32, worst 197.3 and 198.6) and on the top (run T40, worst 199.4), outside ``make signoff``; the top of commit af69844, which renames the ECO's diodes, has not been built to the end (run record "Antenna diodes at block pins")
+     - closed: ``make signoff`` of release 1.5 (runs P35 and T42) passes the strict deck on the partition's GDS at 197.3 and on the top's at 199.4, with no SRAM or partition pin among the ten worst gates, and gives SIGNOFF PASS at both levels; the partition at a 30-character path (run P32) passes at 198.6, and P30's GDS fails at 243.6 (run records "Antenna diodes at block pins" and "Release 1.5")

@@ -10,11 +10,14 @@ The count streams enter on the south edge. The radius word, both links,
 clocks, resets and test controls use the north edge, and the supplies enter
 through twelve TopMetal2 taps on the north and south edges.
 
-The figures in this document are those of release 1.4: run T39 of the top,
-built on run P29 of the partition by ``make signoff`` in a clean clone of
-commit 57532df (run record "Release 1.4"). A figure from another run names
-it. Figures of power, supply current, IR drop and electromigration rest on
-the typical corner alone and on the kit's SRAM models, and are estimates.
+The figures in this document are those of release 1.5: run T42 of the top,
+built on run P35 of the partition and signed off by ``make signoff`` of
+commit 36e1510 (run record "Release 1.5"). Runs T41 and P34, built by
+``make signoff`` of commit 8012818 from an empty build folder, hold the
+same databases byte for byte, and some figures were read from their files.
+A figure from another run names it. Figures of
+power, supply current, IR drop and electromigration rest on the typical
+corner alone and on the kit's SRAM models, and are estimates.
 
 
 1. Outline and pins
@@ -40,7 +43,7 @@ sites and rows. No cell and no wire below TopMetal2 lies inside it, and
 rows stop one row short of it on every side, so that no rail or rail via
 touches it.
 
-The square of run T39 is given below.
+The square of run T42 is given below.
 
 =================  ==========================  =========================
 Quantity           x (um)                      y (um)
@@ -51,7 +54,7 @@ centre             1,223.28                    1,502.55
 =================  ==========================  =========================
 
 The block's use of each layer inside the square is listed below, as found
-in the final database of run T39.
+in the final database of run T42.
 
 ==================  ============================================================
 Layer               Inside the keep-out
@@ -90,16 +93,17 @@ SRAMs (kit)      Metal1 to Metal4                 supply pins on Metal4
 The chip can route nothing over the block. TopMetal2 is the kit's top
 routing layer and carries the block's grid across the whole outline, and
 the abstract obstructs every layer from Metal1 to TopMetal2 over the
-outline. Sign-off of T39 counts no signal wire on TopMetal1 or TopMetal2.
+outline. Sign-off of T42 counts no signal wire on TopMetal1 or TopMetal2.
 The chip connects only to the Metal4 pins from outside the outline and to
 the TopMetal2 taps.
 
 The abstract carries no antenna figures, so the chip's router cannot judge
 the gate behind an input pin. The chip must therefore place a diode beside
 each of the block's input pins, on its own side, as the top does beside
-each partition input. From commit 7f2b3bb on, the flow also puts a diode
-beside every gate that an input pin drives inside the block. Release 1.4's
-flow did not place them.
+each partition input. Inside the block, the flow puts a diode beside every
+gate that an input pin drives. The strict antenna deck finds no gate over
+200, with the worst at 199.4 on the top's GDS with its partitions (T42) and
+at 197.3 on the partition's own GDS (P35).
 
 
 4. Supplies
@@ -110,7 +114,7 @@ The top's grid carries vertical current on TopMetal1 pairs (10 um straps
 bands, in the channels and in the strip. Every band and channel holds a
 strap of each net over the partitions' full height. Horizontal TopMetal2
 pairs (10 um straps 15 um apart) cross the whole die and join the
-partitions' TopMetal1 supply pins through TopVia2. In T39 they stand at a
+partitions' TopMetal1 supply pins through TopVia2. In T42 they stand at a
 pitch of 50.73 um in 34 pairs, stretched to fill the die between the band
 pairs. The south and north bands each hold a TopMetal2 pair of 10 um
 straps 5 um apart, 5 um from the die edge, with VDD outermost in the south
@@ -127,25 +131,25 @@ the edge band.
    :start-after: .. supply-taps
 
 The current of each tap at 1.25 times peak power is given below
-(estimate). It was summed from the top's sign-off IR solution of T39, at
+(estimate). It was summed from the top's sign-off IR solution of T42, at
 the typical corner and 1.20 V, as the current that leaves each tap's
-source area at the die edge, and scaled by 1.2519 from the run's
-152.5 mA a rail to 1.25 times the peak workload's 183.28 mW. Each net's
-taps add up to 191.2 mA.
+source area at the die edge, and scaled by 1.2526 from the run's
+152.5 mA a rail to 1.25 times the peak workload's 183.38 mW. Each net's
+taps add up to 191.4 mA.
 
 ==========  =====  ============  ============
 Site        Edge   VDD (mA)      VSS (mA)
 ==========  =====  ============  ============
-W/6         south  39.24         42.49
-W/2         south  51.18         49.80
-5W/6        south  45.18         39.02
-W/6         north  15.66         18.91
-W/2         north  19.92         23.85
-5W/6        north  20.04         17.14
+W/6         south  39.29         42.56
+W/2         south  51.25         49.88
+5W/6        south  45.24         39.07
+W/6         north  15.69         18.96
+W/2         north  19.90         23.81
+5W/6        north  20.03         17.12
 ==========  =====  ============  ============
 
-The south taps carry about three quarters of the current, because the
-partitions stand along the south edge. The heaviest tap carries 51.2 mA,
+The south taps carry about 70% of the current, because the partitions
+stand along the south edge. The heaviest tap carries 51.25 mA,
 against 153.6 mA for 60% of the TopMetal2 DC limit over 16 um (Cunene-PCA
 implementation plan, section 8).
 
@@ -156,11 +160,11 @@ counted from the taps. The plan shares it as 0.6% inside a partition and
 ==============================  ==============  =====================  =========
 Drop                            Limit           Measured               Run
 ==============================  ==============  =====================  =========
-partition, its own share        0.6%            0.038%                 P29
-top, its own share              1.0%            0.43% (5.11 mV VDD,    T39
+partition, its own share        0.6%            0.038%                 P35
+top, its own share              1.0%            0.43% (5.12 mV VDD,    T42
                                                 4.36 mV VSS)
-flat die, 1.25 x peak power     24 mV           20.30 mV VDD,          T39, P29
-                                                17.90 mV VSS
+flat die, 1.25 x peak power     24 mV           20.41 mV VDD,          T42, P35
+                                                18.04 mV VSS
 ==============================  ==============  =====================  =========
 
 The flat run gives each cell 1.25 times its power in its level's sign-off
@@ -168,9 +172,9 @@ run and solves the assembled die from its twelve taps, with ideal sources
 of 1 um at the die edge. Its worst drops lie in the partitions, 210 to
 300 um below their north edge, and exceed the sum of the two levels' own
 figures, because neither level's run sees the other's grid (run record
-"Flat IR at the sign-off power"). The block therefore takes 20.30 mV
-(1.69%) of the 24 mV budget. If the chip holds the same 2% from its own
-supply to every cell, its grid may drop at most 3.70 mV up to the taps at
+"Flat IR at the sign-off power"). The block therefore takes 20.41 mV
+(1.70%) of the 24 mV budget. If the chip holds the same 2% from its own
+supply to every cell, its grid may drop at most 3.59 mV up to the taps at
 that power. The drop map of the hand-off set is shown below.
 
 .. image:: images/cunene_pca_ir_drop.png
@@ -193,24 +197,24 @@ timing must treat the clocks as asynchronous.
 
 The insertion delays below run from the clock pin to the register and SRAM
 clock pins of the whole block, partitions included, in the flat sessions of
-T39 in ``func``. The mean is the sign-off figure over the top's own
+T42 in ``func``. The mean is the sign-off figure over the top's own
 registers, taken midway between early and late arrival, and it is the
 reference of the port budgets in section 6.
 
 ==============  ==================  ==============  ============  ==========  ============
 Clock           Corner              Earliest (ns)   Latest (ns)   Skew (ns)   Mean (ns)
 ==============  ==================  ==============  ============  ==========  ============
-``clk_core``    slow_1p08V_125C     2.270           2.994         0.724       2.523
-``clk_core``    typ_1p20V_25C       1.443           1.953         0.510       1.609
-``clk_core``    fast_1p32V_m40C     0.980           1.369         0.389       1.100
-``clk_link``    slow_1p08V_125C     0.961           1.289         0.328       1.128
-``clk_link``    typ_1p20V_25C       0.611           0.820         0.209       0.717
-``clk_link``    fast_1p32V_m40C     0.415           0.574         0.158       0.480
+``clk_core``    slow_1p08V_125C     2.340           3.061         0.721       2.577
+``clk_core``    typ_1p20V_25C       1.498           1.961         0.463       1.653
+``clk_core``    fast_1p32V_m40C     1.017           1.346         0.329       1.135
+``clk_link``    slow_1p08V_125C     0.952           1.309         0.357       1.141
+``clk_link``    typ_1p20V_25C       0.606           0.848         0.242       0.725
+``clk_link``    fast_1p32V_m40C     0.413           0.596         0.183       0.485
 ==============  ==================  ==============  ============  ==========  ============
 
 The chip balances its own registers against the mean. The port registers
-lie within 0.167 ns (``clk_core``) and 0.117 ns (``clk_link``) of it at
-slow, and within 0.065 and 0.043 ns at fast.
+lie within 0.129 ns (``clk_core``) and 0.139 ns (``clk_link``) of it at
+slow, and within 0.049 and 0.054 ns at fast.
 
 
 6. Port budgets
@@ -284,7 +288,7 @@ than 3 ns before that edge.
 Every flop is a scan flop, and every chain stays within one clock domain
 and one partition. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and
 no chain inverts its data. The chains are listed below, with lengths from
-the chain description of T39.
+the chain description of T42.
 
 ============  ===================================  ==========  ================  ======
 Chains        Owner                                Clock       Length            Pins
@@ -315,7 +319,7 @@ Clock gates take their test enable from ``scan_en``, so every gated branch
 clocks while the chains shift. The SRAMs are not in the chains, and their
 BIST inputs are tied inactive. Shift is timed at 40 ns (25 MHz) on both
 clocks at slow and fast, and a shift through all 31 chains of the routed
-T39 netlist passed in simulation on the kit's cell models. Capture is timed
+T42 netlist passed in simulation on the kit's cell models. Capture is timed
 at 40 ns in the flat timing of the die (``cunene_pca_capture.sdc``), with
 one clock pulsed a pattern. Both resets reach every flop straight from
 their pins in capture, are held at 1 through a normal capture, and may move
@@ -359,9 +363,9 @@ manifest            ``manifest.txt``                        every file with its 
 
 ``make handoff-all`` writes both levels' sets and ``build/handoff/manifest.txt``,
 which also names the commit, the final databases and the sign-off, flat IR
-and electromigration runs that the reports rest on. The release's set was
-written in the ``make signoff`` of 57532df from the final databases of T39
-and P29, with no stage rebuilt, and each level's set check
+and electromigration runs that the reports rest on. The set described here
+was written in the ``make signoff`` of 36e1510 from the final databases of
+T42 and P35, with no stage rebuilt, and each level's set check
 (``handoff_check.txt``) passed.
 
 The figures that rest on a typical-only or abstract model are listed below.
@@ -376,7 +380,7 @@ slow and fast parasitics             the kit's extraction rules are nominal only
 timing at the fast corner            the kit's SRAM fast view is fast_1p32V_m55C, against the cells'
                                      fast_1p32V_m40C
 top-level LVS                        partitions and SRAMs as black boxes. The partition passed its
-                                     own LVS in P29, and the kit's SRAMs were not checked inside
+                                     own LVS in P35, and the kit's SRAMs were not checked inside
 top-level sign-off timing            partitions as their Liberty views. The flat sessions read the
                                      partitions' netlist and SPEF, at slow and fast only
 block timing model                   written from the routed database, with minimum and maximum
@@ -398,50 +402,41 @@ whichever is larger. No arc is accepted with other sinks.
 write_timing_model takes a partition's clock pin as a sink without the
 partition's own tree. The views of a level that holds partitions therefore
 have their clock tree arcs rewritten from the full latency of each sink.
-Release 1.2's slow view gave the arrival at ``u_chan2/clk_core`` alone
-(0.967 ns) as the early rising arc of ``clk_core``, and the set check
-fails on it. The arcs of ``cunene_pca`` in the hand-off set of T39 are
-listed below, each equal to the final database's to 0.001 ns.
+The arcs of ``cunene_pca`` in the hand-off set of T42 are listed below,
+each equal to the final database's to 0.001 ns.
 
 ==============  ================  ============  ============  ============  ============
 Clock           Corner            Early rise    Early fall    Late rise     Late fall
                                   (ns)          (ns)          (ns)          (ns)
 ==============  ================  ============  ============  ============  ============
-``clk_core``    slow_1p08V_125C   2.336         2.305         2.798         2.764
-``clk_core``    typ_1p20V_25C     1.487         1.479         1.828         1.825
-``clk_core``    fast_1p32V_m40C   1.013         1.009         1.285         1.276
-``clk_link``    slow_1p08V_125C   0.824         0.867         1.037         1.038
-``clk_link``    typ_1p20V_25C     0.535         0.562         0.672         0.704
-``clk_link``    fast_1p32V_m40C   0.378         0.384         0.487         0.503
+``clk_core``    slow_1p08V_125C   2.379         2.335         2.856         2.841
+``clk_core``    typ_1p20V_25C     1.541         1.544         1.832         1.842
+``clk_core``    fast_1p32V_m40C   1.050         1.055         1.261         1.265
+``clk_link``    slow_1p08V_125C   0.812         0.857         1.051         1.068
+``clk_link``    typ_1p20V_25C     0.528         0.560         0.698         0.729
+``clk_link``    fast_1p32V_m40C   0.374         0.381         0.506         0.523
 ==============  ================  ============  ============  ============  ============
 
-The early and late arcs of ``clk_core`` are top registers of the merge at
-every corner, so the partitions' registers lie between them. The partition's own arcs of ``clk_core`` are 1.300 to 1.622 ns at
-slow, 0.871 to 1.077 ns at typical and 0.628 to 0.752 ns at fast.
+The early arcs of ``clk_core`` at slow are partition registers, reached
+through ``u_chan2/clk_core`` and the partition view's own arc. Every other
+arc of ``clk_core`` is a top register of the merge. The partition's own
+arcs of ``clk_core`` are 1.266 to 1.565 ns at slow, 0.842 to 1.035 ns at
+typical and 0.602 to 0.721 ns at fast.
 
 
 10. Limitations and open items
 ==============================
 
-The open items below are the known limitations of Cunene-PCA, section 1
-(Release 1.4), and those found for integration.
+The open items below are the known limitations of Cunene-PCA, section 1,
+and those found for integration.
 
-- The flat IR drop of the die takes 1.69% of the 2% budget, so the chip's
-  grid may drop at most 3.70 mV up to the taps at 1.25 times peak power.
+- The flat IR drop of the die takes 1.70% of the 2% budget, so the chip's
+  grid may drop at most 3.59 mV up to the taps at 1.25 times peak power.
   The drop rests on the typical corner's power and on ideal sources at the
   taps.
-- The worst supply segment of the top, a Metal1 VSS rail of the top row at
-  (1823.45, 1791.72), carries 80% of the 60% electromigration bar at
-  1.25 times peak power.
-- The strict antenna deck finds a ratio of 203.9 against 200 at the gain
-  SRAM's ``A_DIN[22]`` input of every partition, on one Metal3 net, inside
-  the 220 that may stand with a written reason. It also finds 200.6 on the
-  top's Metal3 net ``chan3_cfg_wdata[29]`` at partition 3's port register.
-  The kit's own deck passes every gate. The same commit built in a
-  checkout whose path has over 15 characters gives another layout, whose
-  partition has the gain SRAM's ``A_ADDR[6]`` at 243.6 (run P30, run
-  record "Antenna diodes at block pins"), so release 1.4 holds only as the
-  build of its record.
+- The worst supply segment of the top, a VSS pin finger of a standard
+  cell on Metal1 at (1829.46, 1777.10) near the north edge, carries 76% of
+  the 60% electromigration bar at 1.25 times peak power.
 - The top holds 20,071 cells of its own, 1.7 times the first estimate of
   12,000, because the merge keeps its result store of three line buffers
   in scan flops.

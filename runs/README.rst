@@ -85,6 +85,10 @@ P31    7f2b3bb     pca_channel  ECO        +0.392    0.000      +0.042    0     
 P32    7f2b3bb     pca_channel  ECO        +0.391    0.000      +0.041    0         n/r    880.32 x 1,205.82       antenna_diodes
 T40    c77c0a0     cunene_pca   ECO        +0.809    0.000      +0.078    0         0      3,670.08 x 1,799.28     antenna_diodes
 P33    af69844     pca_channel  ECO        +0.392    0.000      +0.042    0         0      880.32 x 1,205.82       antenna_diodes
+P34    8012818     pca_channel  ECO        +0.392    0.000      +0.042    0         0      880.32 x 1,205.82       release_1_5
+T41    8012818     cunene_pca   ECO        +0.809    0.000      +0.078    0         0      3,670.08 x 1,799.28     release_1_5
+P35    36e1510     pca_channel  ECO        +0.392    0.000      +0.042    0         0      880.32 x 1,205.82       release_1_5
+T42    36e1510     cunene_pca   ECO        +0.809    0.000      +0.078    0         0      3,670.08 x 1,799.28     release_1_5
 =====  ==========  ===========  =========  ========  =========  ========  ========  =====  ======================  ========================
 
 T1 ran on an earlier partition abstract of 790.08 x 1,213.38 um and T2 on the
@@ -243,6 +247,17 @@ recorded. P33 is the partition of commit af69844, which renames the ECO's
 diodes, built from P31's ECO stage in a clone with a 9-character path. Its
 final database is P31's byte for byte, and its figures are P31's.
 
+P34 and T41 come from ``make signoff`` of commit 8012818, whose build
+inputs are those of af69844, in a clean clone with a 9-character path and
+an empty build folder. It passed 24 of 26 steps: the top's sign-off run
+failed only on eight pending rows left from T40, and the hand-off step on
+that run's power check (run record "Release 1.5"). Their figures are the
+sign-off command's. P35 and T42 were built from an empty build folder in a
+second clone of 8012818 with a 9-character path, and are P34 and T41 byte
+for byte. Their figures were recorded there, and are release 1.5, from
+``make signoff`` of commit 36e1510 in the same clone, which found every
+stage up to date and passed every step with SIGNOFF PASS at both levels.
+
 The RTL of release 1.1 is frozen at commit 9b15f62, after the result-queue
 fix and the thirteen top core chains; every run from P11 and T6 to T20 is
 built on it. The RTL of release 1.2 is frozen at commit 191975f, and T31
@@ -269,7 +284,8 @@ from 8d125e3 in 8 min 52 s, and for release 1.4 from 05f894a in
 9 min 42 s, while the top's record run shared the machine, and from
 a388a4f in 7 min 49 s. With the antenna diodes it passed from 7f2b3bb
 in 17 min 7 s and 05d3ce9 in 10 min 27 s, beside other runs, and from
-1fb9ceb in 15 min 26 s, beside the build of T41. A first attempt at commit 46c8914 was
+1fb9ceb in 15 min 26 s, beside a build of the top that did not finish, and for release 1.5
+from 36e1510 in 8 min 40 s, beside the end of its ``make signoff``. A first attempt at commit 46c8914 was
 stopped after 38 minutes, because it and four sign-off runs had
 filled the machine's memory (run record "Release 1.3", section 4). It ran the lock, design, bench and mutant checks of both
 levels, both levels through placement with every flow check, the target

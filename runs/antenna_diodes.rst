@@ -241,13 +241,34 @@ Metal1 (0.145 mA/um). The top's could not run, since T40's sign-off run
 wrote no currents.
 
 
-7. Not run
+7. Top of commit 8012818
+========================
+
+T41 is the top of commit 8012818, whose build inputs are those of
+af69844, built on P34 by ``make signoff`` from an empty build folder in a
+clean clone with a 9-character path. Its global route stage and ECO rounds
+gave T40's counts, and its final netlist reads back::
+
+    [INFO FLW-0095] diodes at block pins and ports: 1216 added, 13 present, 619 tied by their own tie cell, 13 block pins given a buffer, 0 gates left at the fanout limit
+    [INFO FLW-0156] every instance and net name can be written to Verilog as it is
+
+Both strict decks ran in that ``make signoff`` and passed with T40's and
+P31's worst gates::
+
+    PASS  antenna_pca_channel           313 s  make LEVEL=pca_channel VIEW_SOURCE=6_final check-antenna-strict
+    PASS  antenna_cunene_pca           1517 s  make LEVEL=cunene_pca VIEW_SOURCE=6_final check-antenna-strict
+    count      Ant.b: 229 gates on 114 nets from 100.0, 0 on 0 nets over 200.0, 0 on 0 nets over 220.0, worst 197.3
+    count      Ant.b: 887 gates on 468 nets from 100.0, 0 on 0 nets over 200.0, 0 on 0 nets over 220.0, worst 199.4
+
+The sign-off command's checks that could not read T40's netlist passed on
+T41, and the top's setup and hold are T40's, +0.809 and +0.078 ns. T42,
+the same databases in a second clone, is release 1.5, which passes every
+step of ``make signoff`` with SIGNOFF PASS at both levels (run record
+"Release 1.5").
+
+
+8. Not run
 ==========
 
-The top of commit af69844 (T41) is being built from its ECO stage, and its
-sign-off run, its strict deck and the rest of ``make signoff`` have not run
-on it. No ``make signoff`` of commit 7f2b3bb or later has run to its end,
-and no release was made from these commits. The flat IR, flat timing,
-clock tree, top electromigration and scan-shift checks of ``make
-signoff`` were not run on T40. P30 and P32 had no sign-off run,
-so their timing is the flow's own.
+The distance of each diode from its gate was measured on P31 and T40
+only. P30 and P32 had no sign-off run, so their timing is the flow's own.

@@ -53,12 +53,8 @@ The tap currents come from the top's sign-off IR run, scaled by 1.2519 to
     VSS   south  W/2   (1848.00, 1.00)                49.80   26.0%
     VSS   all taps, scaled by 1.2519                191.21  100.0%
 
-The drop map of the die is shown below. Each bin shows its worst terminal,
-grey bins hold no cell terminal (SRAMs and the monitor keep-out), and the
-partition outlines are drawn in black.
-
-.. image:: ../doc/images/cunene_pca_ir_drop.png
-   :width: 600
+Release 1.4's drop map is no longer kept in the repository, and run record
+"Hand-off reports of release 1.5" shows the current one.
 
 2. Electromigration
 ===================
