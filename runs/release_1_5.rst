@@ -36,7 +36,8 @@ command's verdicts were::
     SIGNOFF PASS cunene_pca: 31 passed; not applicable: frozen, rebuilt, faults
 
 The record checks compared the runs with the figures of the same
-databases in ``runs/signoff.csv`` (section 3).
+databases in ``runs/signoff.csv`` (section 3). The commits after 36e1510
+change only documents, pictures and run records.
 
 
 1. Builds
